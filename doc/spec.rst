@@ -129,25 +129,46 @@ Allocation and the crossbar
 ---------------------------
 
 The allocator serves, in one cycle, every requester of the block: the head of
-each input buffer (ports x channels) and the reduction unit's result. A
-requester asks for every port of its fork mask on one output channel. It is
-granted only when every branch has a nonzero credit counter for that channel
-and no other requester takes any of those ports in the same cycle, so a fork
-leaves on all its branches in one cycle and waits for its slowest branch. The
-grant, the credit decrement on every branch and the round-robin update happen
-in the same cycle.
+each input buffer and the reduction unit's result. With P ports, requester 2p
+is the forward buffer of port p, requester 2p + 1 its reduction buffer, and
+requester 2P the result (9 requesters at a tile, 7 at the center).
 
-Priority is round robin over the requesters. The pointer moves past the
-highest-priority requester granted in a cycle.
+=================== =============================== ========================
+requester           ports asked for                 output channel
+=================== =============================== ========================
+forward buffer      route stored with the flit      0
+reduction buffer    parent port (pass-through)      1
+result, root        fork mask of the group          0
+result, not root    parent port                     1
+=================== =============================== ========================
 
-Fork reservation. When the requester at the round-robin pointer asks for two
-or more ports on the forward channel and is not granted because some branch
-lacks credit, the block records a reservation for it, if no reservation is
-held. While it is held, no other requester is granted a forward-channel credit
-on the reserved ports. The reservation is released in the cycle that its
-requester is granted, or when that requester leaves its buffer head by a flush
-or a reset. One reservation is held at most. Without it, two streams that
-take the branches' credits in alternate cycles can starve a fork for ever.
+A waiting member of a join does not ask for ports. A requester is eligible
+when every port that it asks for has a credit on its channel, counting a
+credit that arrives in the same cycle, and no reservation (below) holds one of
+its ports. An eligible requester is granted unless an eligible requester of
+higher priority asks for one of the same ports, whether or not that one is
+granted. So a fork leaves on all its branches in one cycle and waits for its
+slowest branch. The grant, the credit decrement on every branch and the
+round-robin update happen in the same cycle.
+
+Priority is round robin over the requesters, starting at a pointer. After a
+cycle with a grant, the pointer moves to the requester that follows the
+highest-priority requester granted. It stays where it is in a cycle without
+a grant.
+
+Fork reservation. When the requester at the pointer asks for two or more
+ports on the forward channel and is not eligible because some branch lacks
+credit, the block records a reservation for it, if no reservation is held.
+While it is held, no other requester is granted on the forward channel of
+the reserved ports. The reservation is released in the cycle that its
+requester is granted, or when that requester stops asking (a reset). One
+reservation is held at most. Without it, two streams that take the branches'
+credits in alternate cycles can starve a fork for ever.
+
+A flit that route computation drops or consumes is still written to its
+buffer, with an empty route. When it reaches the head it is granted without
+a port in the first cycle, leaves nothing on the links, and frees its entry.
+A sum whose route is empty is discarded in the same way.
 
 The crossbar copies each granted flit into the output register of every
 branch in the following cycle (ST). Output registers drive the pins directly.
@@ -204,32 +225,44 @@ A reduction flit of group g arriving on port p is handled in RC as follows:
 * Otherwise the flit joins: it waits in p's reduction buffer until every
   expected branch holds a group-g flit at the head of its reduction buffer.
 
-The join fires when, for the group g of some waiting head, every expected
-branch of g holds a waiting head of g. The flit in RC takes part at once when
-it completes a join and its buffer is empty, so that a reduction adds no
+The expected branches, the root flag and the route of the sum are read from
+entry g when the flit passes RC, and are stored with it.
+
+The candidates of a cycle are the waiting head of each reduction buffer, and
+the flit in RC on a port whose reduction buffer holds no other waiting flit.
+The join fires when, for the group g of some candidate, every expected branch
+of g holds a candidate of g, and the reduction unit can accept it. So the flit
+in RC takes part at once when it completes a join, and a reduction adds no
 buffer cycle. One join fires per cycle at most. When several could fire, the
-lowest port number that holds a member wins. The flits of the join leave their
-buffers in the cycle it fires, which returns their credits.
+join that holds the lowest port number wins. The heads of the join leave
+their buffers in the cycle it fires. A flit that joins from RC is written to
+its buffer as well and leaves it in the next cycle, so its credit returns one
+cycle later than that of a head.
 
 The lanes add the payloads word by word. The operands are the expected
 branches in port order (W, E, N, S at a tile; W, E, NoC at the center), named
 a, b and c. A missing operand (a join of one or two branches) is negative
 zero, which is the identity of the addition below for every value, so every
-join computes ``(a + b) + c``.
+join computes ``(a + b) + c``. The expected branches of the winning port's
+flit decide the operands.
 
 A non-root block sends the sum to the parent port on the reduction channel,
 with the header of the first operand. A root block sends it on the fork mask
 of entry g on the forward channel, so the result returns down the group's
-tree.
+tree. Neither route leaves out the ports that the operands arrived on. The
+west port of tile 0 and the east port of tile 7 are removed, and a sum whose
+route is then empty is counted as empty_mask when the join fires.
 
-The entry of a group that has a flit waiting at the join is busy, and a
-configuration write to a busy entry is rejected and counted. A flush write to
-the group drops every group-g flit that waits at a head. Groups whose trees
-share a link are not in flight at the same time. If software breaks that rule
-a join can wait on heads of different groups and hold its buffers until a
-flush. The block counts the event in the cycle that a reduction flit becomes a
-waiting head while another expected branch of its group holds a waiting head
-of another group.
+The entry of a group is busy while a flit of the group waits to join, in a
+reduction buffer or in RC on any port, and a configuration write to a busy
+entry is rejected and counted. A flush write to group g that passes RC in
+cycle t drops, in cycle t + 1, every group-g flit that waits at the head of a
+reduction buffer. Flits behind those heads stay. Groups whose trees share a
+link are not in flight at the same time. If software breaks that rule a join
+can wait on heads of different groups and hold its buffers until a flush. The
+block counts the event in the first cycle that a reduction flit waits at a
+head while another expected branch of its group holds a waiting head of
+another group.
 
 Arithmetic
 ~~~~~~~~~~
@@ -239,8 +272,8 @@ result, bit-exactly as follows.
 
 #. An operand with a zero exponent field is replaced by a zero of its own
    sign (subnormal inputs are flushed).
-#. If either operand is a NaN, or the operands are infinities of opposite
-   sign, the result is 0x7FC00000.
+#. If either operand is a NaN, of any sign and payload, or the operands are
+   infinities of opposite sign, the result is 0x7FC00000.
 #. If either operand is an infinity, the result is that infinity.
 #. Otherwise the exact sum is formed. If it is zero, the result is +0, except
    that (-0) + (-0) is -0.
@@ -256,11 +289,56 @@ becomes a zero of its sign, and a NaN, which becomes 0x7FC00000.
 Lanes
 ~~~~~
 
-A lane holds two adders of three pipeline stages each and adds one word
-position. At LANES = 4 a join's four words go through the four lanes in one
-cycle. With fewer lanes the words of successive joins are queued in order
-and taken LANES at a time, across join boundaries, so throughput is LANES/4
-joins per cycle. The queue adds one cycle of latency.
+A lane adds one word position as ``(a + b) + c`` in two adders. Each adder
+has three pipeline stages: alignment, addition with the leading-zero count,
+and normalization with rounding. Operand c is delayed three cycles to meet
+a + b, so a lane takes six cycles. The lanes never stall.
+
+The lanes sit in the reduction unit, which takes joins from the join check
+in RC and offers sums to the allocator. TAG is its parameter TAG_WIDTH.
+
+=============== ====== ===== ==============================================
+signal          width  dir   meaning
+=============== ====== ===== ==============================================
+join_valid      1      in    a join is presented
+join_ready      1      out   a join may be taken, driven by a register
+operand_a/b/c   128    in    operands a, b and c, word k in bits 32k+31:32k
+join_tag        TAG    in    returned unchanged with the sum
+sum_valid       1      out   a sum is presented, driven by a register
+sum_ready       1      in    the allocator takes the sum
+sum_data        128    out   the sum, word by word
+sum_tag         TAG    out   the tag of the join
+=============== ====== ===== ==============================================
+
+A join is taken in a cycle T in which join_valid and join_ready are both
+high, and its operands are registered at the end of T. A sum leaves in a
+cycle in which sum_valid and sum_ready are both high. Sums leave in the order
+of their joins, and a sum that waits keeps its data and tag. Into an idle
+unit the timing is as follows:
+
+====== ============================ ==========================
+LANES  sum_valid rises in cycle     joins per cycle at most
+====== ============================ ==========================
+4      T + 7                        1
+3      T + 8                        3/4
+2      T + 8                        1/2
+1      T + 10                       1/4
+====== ============================ ==========================
+
+At LANES = 4 the four words of a join enter the lanes in T + 1. With fewer
+lanes the words of successive joins are queued in order and taken LANES at a
+time, across join boundaries. The first LANES words of a join taken by an
+idle unit enter the lanes in T + 1, and its last word ceil(4/LANES) - 1
+cycles later. The queue holds eight words besides those in the lanes, one
+join in each half, so join_ready is also low while more than four words
+would remain queued after the next cycle's pop.
+
+Every join holds one of eight result slots from the cycle it is taken until
+its sum leaves. join_ready is low in a cycle when eight joins were held at
+the end of the previous one. At LANES = 4 a join taken in cycle T leaves at
+the earliest in T + 7, so seven joins are held at full rate and the eighth
+slot keeps join_ready high while sums leave at once. While sum_ready is low
+the unit fills its slots and then stops taking joins, and no sum is lost.
 
 Configuration
 -------------
@@ -303,18 +381,21 @@ once and releases after two core_clk edges; the center also synchronizes
 noc_rst_n. Every other register uses a synchronous reset, because the kit's
 scan flip-flops have no asynchronous one.
 
-Minimum lengths (first estimates, confirmed by the reset runs of the
-testbench):
+Minimum lengths:
 
-=========== ====================== ==================================
-reset       core_clk cycles        noc_clk cycles
-=========== ====================== ==================================
-core_rst_n  16                     8
-noc_rst_n   16                     8
-=========== ====================== ==================================
+=========== =============== ===============
+reset       core_clk cycles noc_clk cycles
+=========== =============== ===============
+core_rst_n  3               2
+noc_rst_n   3               2
+=========== =============== ===============
 
-A reset shorter than this may leave a handshake between the clocks
-unfinished. The outcome of each reset alone is in the interface description.
+Both lengths come to 2.04 ns, which covers at least two edges of each clock in
+any phase, so every reset synchronizer and every register behind it sees the
+reset at an edge of its own clock. The flush of the NoC bridge is carried by
+flags that hold until it has finished, so it needs no longer reset. The times
+at which the bridge closes and reopens are given in NoC bridge. The outcome of
+each reset alone is in the interface description.
 
 Scan
 ----
@@ -346,3 +427,264 @@ north port on the north edge, the south port and core_clk, core_rst_n, col_id,
 scan_en and the scan pins on the south edge. Link pins use M4 and M6, and each
 east tx pin of tile i lies at the height of the matching west rx pin of tile
 i + 1. North and south pins use M5.
+
+Timing budgets
+--------------
+
+Every port delay is measured from the clock pin of the block that the port
+serves. The row has no registers of its own, and its constraints give each
+port group the clock pin of its block as the reference (``u_tile_i/core_clk``
+for north{i} and south{i}, ``u_center/noc_clk`` for the chip NoC). The
+insertion delay of the row's tree therefore stays outside every budget. Each
+block places its port registers on a short branch of its own tree, at most
+60 ps from its clock pin at SS, and its budgets are judged against that pin
+and not against the mean register arrival.
+
+Between a row port and the block pin the row spends one port buffer and the
+wire across its margin. A port buffer (BUFx2 driving the port load, or the
+block pin and its wire) takes about 44 ps at SS with the late derate.
+
+============== ========== ============= =========== ==================
+interface      clock      row budget    row share   block budget
+============== ========== ============= =========== ==================
+north{i}       core_clk   270 ps        45 ps       315 ps
+south{i}       core_clk   305 ps        50 ps       355 ps
+chip NoC       noc_clk    500 ps        50 ps       550 ps
+scan (shift)   either     2000 ps       50 ps       2050 ps
+============== ========== ============= =========== ==================
+
+Each figure applies to inputs and to outputs. The south share is the larger
+one because the south margin (4.59 um) is wider than the north margin
+(1.62 um). The minimum delays are 0 ps at the row and at the blocks. The
+row's buffers only add delay, and a block that holds 0 ps also holds the
+row's bound.
+
+A block keeps what is left of the cycle after its budget and the setup
+uncertainty of 20 ps. At the tile, north ports keep 680 - 20 - 315 = 345 ps
+and south ports 305 ps. An output needs about 180 ps of that: 60 ps to the
+port register, 68 ps from clock to output (DFFHQNx1 at SS) and one output
+buffer. An input needs one input buffer and the setup time, about 75 ps. The
+center's NoC ports keep 1000 - 20 - 550 = 430 ps.
+
+Links between blocks are registered at both ends and cross a 5.4 um channel
+without a buffer. The cycle less the setup uncertainty is 660 ps. The channel
+wire (5 ps) and the skew between the clock pins of adjacent blocks (20 ps)
+leave 635 ps, which is split evenly between the sender and the receiver.
+
+============================== ==========================================
+link constraint                value
+============================== ==========================================
+output delay, maximum          345 ps (the sender keeps 315 ps)
+input delay, maximum           345 ps (the receiver keeps 315 ps)
+output delay, minimum          -40 ps
+input delay, minimum           0 ps
+============================== ==========================================
+
+The negative minimum output delay makes the sender hold each link output for
+48 ps after its clock pin (40 ps and the hold uncertainty of 8 ps). The
+receiver then takes its input at 0 ps even when its clock pin is up to 48 ps
+late at the fast corner. This covers the skew between adjacent blocks and the
+variation of the part of the tree that their branches do not share.
+
+The strap col_id is tied at the row and is timed as an input that arrives
+with the clock edge (0 ps). The resets core_rst_n and noc_rst_n are
+asynchronous. Each is bounded to 680 ps from its port with no hold check.
+The paths between core_clk and noc_clk in the bridge are bounded to 680 ps in
+both directions with no hold check. Scan ports are timed in shift mode only.
+
+Constraint files
+~~~~~~~~~~~~~~~~
+
+The constraints are written in ps and fF, one file for each level and mode in
+``constraints/``. Synthesis and layout read the func file of their level.
+Sign-off reads both.
+
+============ ============================== ==================================
+level        func (680 ps, scan_en = 0)     shift (10000 ps, scan_en = 1)
+============ ============================== ==================================
+tile         ``tile_func.sdc``              ``tile_shift.sdc``
+center       ``center_func.sdc``            ``center_shift.sdc``
+row          ``row_func.sdc``               ``row_shift.sdc``
+============ ============================== ==================================
+
+NoC bridge
+----------
+
+The bridge (``noc_bridge``) joins the center core's NoC port to the chip NoC.
+On the core side it is a link endpoint on core_clk that follows the rules of
+Links and flits. The ``ingress_*`` signals carry flits into the core with the
+bridge as sender, and the ``egress_*`` signals carry flits out of the core
+with the bridge as receiver. ``ingress_up`` is high while the bridge can carry
+traffic. On the NoC side it is the AXI4-Stream port of the interface
+description (NoC port) on noc_clk. Every output comes from a register of its
+own clock, and every core-side input is registered before use.
+
+==================== ========= ================================================
+module               clock     function
+==================== ========= ================================================
+noc_reset_handshake  both      reset synchronizers, flush, ``ingress_up``
+noc_beat_accept      noc_clk   ``noc_rx_tready`` and ingress FIFO writes
+noc_async_fifo       both      FIFO with Gray pointers and gated entry clocks
+noc_gray_pointer     one       binary and Gray pointer registers
+noc_beat_split       core_clk  beats into flits, ingress link sender
+noc_flit_accept      core_clk  egress link receiver, bank choice, credits
+noc_beat_form        noc_clk   egress beats, ``noc_tx_*`` registers
+==================== ========= ================================================
+
+The FIFO storage is the only state without a reset. An entry is read only
+after it has been written.
+
+Ingress
+~~~~~~~
+
+A beat is accepted at a noc_clk edge where noc_rx_tvalid and noc_rx_tready
+are both high. A beat with no valid slot is dropped at the port. Any other
+beat is written into the ingress FIFO, which holds 8 beats of 292 bits (valid,
+vc, head and data of each slot). noc_rx_tready is a register. It is high while
+the port is open and the FIFO, as the NoC side sees it, still has a free entry
+after the write of the current cycle.
+
+On the core side the oldest beat is moved into a beat register as soon as the
+previous beat has sent its last flit. Its valid slots leave on the ingress
+link as flits, slot 0 first, one per core_clk cycle. A flit leaves on channel
+c only while the credit counter of c is nonzero. The counters add the
+registered ``ingress_credit`` pulses and are held at zero while
+``ingress_up`` or the registered ``egress_up`` is low. A flit that waits for a
+credit holds the flits behind it on both channels, which is why the NoC port
+has its ordering rule.
+
+Egress
+~~~~~~
+
+A flit on the egress link is taken into an input register only if
+``egress_up`` is high in the same cycle, and it is written into the egress
+FIFO in the next cycle. The FIFO holds 16 flits in an even and an odd bank of
+8, each with its own Gray pointers. Flits go to the banks in turn, the first
+after a flush to the even bank. Each bank's write pointer then moves at most
+once in two core_clk cycles and its read pointer at most once per noc_clk
+cycle. A single pointer over 16 entries would step by two when a beat takes
+two flits, and a core_clk edge between the two bit changes could sample a
+wrong value.
+
+The NoC side loads its output register when the register is empty or its beat
+is accepted in the same cycle. The oldest flit goes into slot 0. If the flit
+after it has also reached the NoC side, it goes into slot 1, so two queued
+flits always share a beat. Otherwise slot 1 is sent with its valid bit low,
+and its other bits are left from an earlier beat. A loaded beat does not
+change until it is accepted.
+
+The bridge grants a credit for channel c, at most one per cycle, while
+``ingress_up`` and the registered ``egress_up`` are high and fewer than 8
+credits of c are outstanding. Outstanding credits are the credits granted and
+not yet used plus the flits of c in the egress FIFO as the core side sees it.
+A flit stops counting in the cycle that the read pointer of its bank reaches
+the core side. Each channel thus holds at most 8 of the 16 entries, and
+because writes alternate, no bank holds more than 8. Credits not yet used are
+forgotten when ``egress_up`` or ``ingress_up`` falls. The count of freed
+entries assumes that a bank's read pointer, as seen on the core side, moves at
+most once per core_clk cycle, which holds while noc_clk is not faster than
+core_clk.
+
+Rates
+~~~~~
+
+The rates below were measured in a simulation of the bridge alone, against a
+stand-in for the core that follows Links and flits and with the NoC always
+ready.
+
+=================================== ==========================================
+traffic                             rate
+=================================== ==========================================
+NoC to core, beats of two flits     1 flit per core_clk cycle
+NoC to core, beats of one flit      1 beat per noc_clk cycle
+core to NoC, both channels          1 flit per core_clk cycle
+core to NoC, one channel            0.76 flit per core_clk cycle
+=================================== ==========================================
+
+A single channel is held back by its 8 credits. A credit comes back about 10.5
+core_clk cycles after it was granted, through the core's sender, the input
+register and FIFO write, the write pointer's crossing, the beat, and the read
+pointer's crossing back. Full rate on one channel needs about 11 credits for
+that channel, and so more than 16 entries in the egress FIFO.
+
+Resets and flushes
+~~~~~~~~~~~~~~~~~~
+
+The bridge has three reset synchronizers of its own: core_rst_n on core_clk,
+noc_rst_n on noc_clk and noc_rst_n on core_clk. They do not clear the FIFOs
+directly. The FIFOs and the logic around them are cleared on both sides
+together by a flush, which a state machine on noc_clk leads through a
+four-phase handshake with the core side.
+
+======== ================== ============ ============= ========================================
+state    ``noc_rx_tready``  NoC side     flush request next state, when
+======== ================== ============ ============= ========================================
+OPEN     high if room       running      low           CLOSE, when the core is seen down
+CLOSE    low                held         high          CLEAR, when the core side is in flush
+CLEAR    low                cleared      high          RELEASE, when the core is no longer down
+RELEASE  low                cleared      low           OPEN, when the core side has left flush
+======== ================== ============ ============= ========================================
+
+The core side is in flush while it sees the flush request, and is cleared
+then. A core reset sets a core-down flag that is cleared only in a flush after
+the reset has ended, so a reset shorter than the crossing is never lost.
+``ingress_up`` is a register that is high only while the core side is neither
+in flush nor down. noc_rst_n puts the NoC side into CLEAR with its output
+register emptied, and puts the core side into flush at once through its own
+reset synchronizer. In OPEN the egress beat register is loaded as above. In
+every other state no beat is loaded, and a beat that is already presented
+stays until it is accepted or noc_rst_n is asserted.
+
+The chip NoC must hold noc_rx_tvalid low while noc_rst_n is asserted, as
+AXI4-Stream requires of a sender in reset, because noc_rx_tready falls only at
+the first noc_clk edge of the reset.
+
+======================================= ================================== =================================
+outcome                                 core_rst_n alone                   noc_rst_n alone
+======================================= ================================== =================================
+``noc_rx_tready`` falls                 at a noc_clk edge at most 3.7 ns   at the first noc_clk edge
+                                        after core_rst_n falls
+beats accepted and not yet sent         discarded                          discarded
+on the ingress link
+presented egress beat                   kept unchanged until accepted      dropped
+flits in the egress FIFO                sent until the port closes, the    discarded
+                                        rest discarded
+``ingress_up`` low                      from the first core_clk edge       from the first core_clk edge
+``ingress_up`` high again               at most 14 ns after the reset ends at most 14 ns after the reset ends
+``noc_rx_tready`` can rise              within 4 noc_clk cycles after      within 4 noc_clk cycles after
+                                        ``ingress_up`` rises               ``ingress_up`` rises
+======================================= ================================== =================================
+
+With both resets the later release counts. Of the flits queued when a flush
+begins, those that are still delivered are the oldest, in order. In the
+simulation of the bridge alone ``ingress_up`` rose at most 11.6 ns after the
+reset ended and ``noc_rx_tready`` could rise at most 2.7 ns after
+``ingress_up``.
+
+Crossings
+~~~~~~~~~
+
+Every synchronizer is a two-stage ``synchronizer``. Those of the pointers are
+cleared by the flush of their own side, and those of the handshake by the
+reset of their own side.
+
+================================== ========= ========= ======================================
+instance in ``noc_bridge``         from      to        carries
+================================== ========= ========= ======================================
+u_reset_handshake.u_down_to_noc    core_clk  noc_clk   core-down flag
+u_reset_handshake.u_clear_to_noc   core_clk  noc_clk   core side in flush (acknowledge)
+u_reset_handshake.u_flush_to_core  noc_clk   core_clk  flush request
+u_ingress_fifo.u_write_to_read     noc_clk   core_clk  ingress write pointer, 4-bit Gray
+u_ingress_fifo.u_read_to_write     core_clk  noc_clk   ingress read pointer, 4-bit Gray
+u_egress_even.u_write_to_read      core_clk  noc_clk   even bank write pointer, 4-bit Gray
+u_egress_even.u_read_to_write      noc_clk   core_clk  even bank read pointer, 4-bit Gray
+u_egress_odd.u_write_to_read       core_clk  noc_clk   odd bank write pointer, 4-bit Gray
+u_egress_odd.u_read_to_write       noc_clk   core_clk  odd bank read pointer, 4-bit Gray
+================================== ========= ========= ======================================
+
+The reset synchronizers are u_reset_handshake.u_core_reset (core_rst_n to
+core_clk), u_reset_handshake.u_noc_reset (noc_rst_n to noc_clk) and
+u_reset_handshake.u_noc_reset_core (noc_rst_n to core_clk). The FIFO words
+cross without synchronizers. The ingress storage is read into the core-side
+beat register, and the egress storage into the ``noc_tx_*`` registers, only
+where the synchronized write pointer shows the entry as written.
