@@ -1,0 +1,27 @@
+module noc_gray_pointer #(
+  parameter int WIDTH = 4
+) (
+  input  logic             clock,
+  input  logic             clear,
+  input  logic             increment,
+  output logic [WIDTH-2:0] address,
+  output logic [WIDTH-1:0] gray
+);
+
+  logic [WIDTH-1:0] binary;
+  logic [WIDTH-1:0] binary_next;
+
+  assign binary_next = binary + 1'b1;
+  assign address = binary[WIDTH-2:0];
+
+  always_ff @(posedge clock) begin
+    if (clear) begin
+      binary <= '0;
+      gray <= '0;
+    end else if (increment) begin
+      binary <= binary_next;
+      gray <= binary_next ^ (binary_next >> 1);
+    end
+  end
+
+endmodule
