@@ -21,7 +21,7 @@ Parameters
 name       value   meaning
 ========== ======= ================================================================
 D          8       depth of every input buffer, per port and channel
-LANES      4       reduction lanes in every tile and in the center (2 to 4)
+LANES      2       reduction lanes in every tile and in the center (2 to 4)
 GROUPS     64      entries of every group table
 ========== ======= ================================================================
 
@@ -361,12 +361,12 @@ formats and the reply are in the interface description.
 Clocks
 ------
 
-========= ========= =============== ============= =============================
-clock     port      period (func)   period (shift) reaches
-========= ========= =============== ============= =============================
-core_clk  core_clk  0.680 ns        10.0 ns       every tile, the center
-noc_clk   noc_clk   1.000 ns        10.0 ns       the center's NoC side
-========= ========= =============== ============= =============================
+========= ========= ============== =============== ======================
+clock     port      period (func)  period (shift)  reaches
+========= ========= ============== =============== ======================
+core_clk  core_clk  0.680 ns       10.0 ns         every tile, the center
+noc_clk   noc_clk   1.000 ns       10.0 ns         the center's NoC side
+========= ========= ============== =============== ======================
 
 The clocks are asynchronous. Setup uncertainty is 20 ps and hold uncertainty
 8 ps in both modes. The modes are func (functional) and shift (scan shift at
@@ -490,7 +490,9 @@ The strap col_id is tied at the row and is timed as an input that arrives
 with the clock edge (0 ps). The resets core_rst_n and noc_rst_n are
 asynchronous. Each is bounded to 680 ps from its port with no hold check.
 The paths between core_clk and noc_clk in the bridge are bounded to 680 ps in
-both directions with no hold check. Scan ports are timed in shift mode only.
+both directions with no hold check. In func mode the scan ports carry the
+south budget (305 ps at the row, 355 ps at the blocks), which the scan muxes
+never use because scan_en is held low.
 
 Constraint files
 ~~~~~~~~~~~~~~~~

@@ -33,7 +33,7 @@ module noc_bridge
 );
 
   localparam int INGRESS_ADDRESS_WIDTH = 3;
-  localparam int BANK_ADDRESS_WIDTH = 3;
+  localparam int BANK_ADDRESS_WIDTH = 4;
   localparam int BEAT_WIDTH = 2 * (FLIT_WIDTH + 1);
 
   logic                           core_clear;

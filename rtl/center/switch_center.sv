@@ -1,5 +1,5 @@
 module switch_center #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         core_clk,
   input  logic         noc_clk,
@@ -131,7 +131,8 @@ module switch_center #(
   switch_core #(
     .PORTS(PORTS),
     .LANES(LANES),
-    .CENTER(1'b1)
+    .CENTER(1'b1),
+    .CREDITS(16)
   ) u_switch_core (
     .clock(core_clk),
     .reset(reset),

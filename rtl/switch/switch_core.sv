@@ -1,7 +1,8 @@
 module switch_core #(
   parameter int PORTS = 4,
   parameter int LANES = 4,
-  parameter bit CENTER = 1'b0
+  parameter bit CENTER = 1'b0,
+  parameter int CREDITS = 8
 ) (
   input  logic                          clock,
   input  logic                          reset,
@@ -461,7 +462,7 @@ module switch_core #(
   switch_allocator #(
     .REQUESTERS(REQUESTERS),
     .PORTS(PORTS),
-    .DEPTH(DEPTH)
+    .DEPTH(CREDITS)
   ) u_switch_allocator (
     .clock(clock),
     .reset(reset),
