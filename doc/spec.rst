@@ -461,10 +461,11 @@ row's bound.
 
 A block keeps what is left of the cycle after its budget and the setup
 uncertainty of 20 ps. At the tile, north ports keep 680 - 20 - 315 = 345 ps
-and south ports 305 ps. An output needs about 180 ps of that: 60 ps to the
-port register, 68 ps from clock to output (DFFHQNx1 at SS) and one output
-buffer. An input needs one input buffer and the setup time, about 75 ps. The
-center's NoC ports keep 1000 - 20 - 550 = 430 ps.
+and south ports 305 ps. An output needs about 160 ps of that: 60 ps to the
+port register, 50 ps from clock to output (DFFHQNx1 in LVT at SS with the
+late derate) and one output buffer. An input needs one input buffer and the
+setup time, about 65 ps. The center's NoC ports keep 1000 - 20 - 550 =
+430 ps.
 
 Links between blocks are registered at both ends and cross a 5.4 um channel
 without a buffer. The cycle less the setup uncertainty is 660 ps. The channel

@@ -1,0 +1,95 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := synth
+
+THREADS ?= 4
+BUILD := build
+
+RTL_PACKAGE := rtl/common/noc_pkg.sv
+RTL_SOURCES := $(RTL_PACKAGE) $(filter-out $(RTL_PACKAGE),$(sort $(wildcard rtl/*/*.sv)))
+
+# $(call refresh_hash,FILE,INPUTS,TEXT) rewrites FILE only when the hash of the
+# inputs' contents and TEXT changes, so stages follow content and not dates
+define refresh_hash
+	@mkdir -p $(dir $(1))
+	@{ printf '%s\n' '$(strip $(3))'; sha256sum $(sort $(2)); } | sha256sum | cut -d ' ' -f 1 > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+include tools/tools.mk
+
+# synthesis
+TILE_LANES ?=
+SYNTH_TILE_DIR := $(BUILD)/synth/tile$(if $(TILE_LANES),-lanes$(TILE_LANES))
+SYNTH_CENTER_DIR := $(BUILD)/synth/center
+SYNTH_ROW_DIR := $(BUILD)/synth/row
+
+SDC_TILE := constraints/tile_func.sdc
+SDC_CENTER := constraints/center_func.sdc
+SDC_ROW := constraints/row_func.sdc
+SDC_TILE_SHIFT := constraints/tile_shift.sdc
+SDC_CENTER_SHIFT := constraints/center_shift.sdc
+SDC_ROW_SHIFT := constraints/row_shift.sdc
+
+$(eval $(call synth_rule,switch_tile,$(SDC_TILE),$(SYNTH_TILE_DIR),$(if $(TILE_LANES),parameter=LANES=$(TILE_LANES))))
+$(eval $(call synth_rule,switch_center,$(SDC_CENTER),$(SYNTH_CENTER_DIR),))
+$(eval $(call synth_rule,switch_row,$(SDC_ROW),$(SYNTH_ROW_DIR),blackbox=switch_tile blackbox=switch_center))
+
+TILE_NETLIST := $(SYNTH_TILE_DIR)/netlist.v
+CENTER_NETLIST := $(SYNTH_CENTER_DIR)/netlist.v
+ROW_NETLIST := $(SYNTH_ROW_DIR)/netlist.v
+
+synth-tile: $(SYNTH_TILE_DIR)/done
+synth-center: $(SYNTH_CENTER_DIR)/done
+synth-row: $(SYNTH_ROW_DIR)/done
+synth: synth-tile synth-center synth-row
+
+# lint
+LINT_TOPS := switch_row switch_tile switch_center
+
+lint: lint-synth
+	@printf '`verilator_config\nlint_off -file "*/cells.v"\n' > $(LINT_DIR)/cells.vlt
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-PINCONNECTEMPTY --top-module switch_row \
+		$(LINT_DIR)/cells.vlt $(LINT_DIR)/cells.v $(RTL_SOURCES)
+
+# testbench, one run for each entry of the row's bench plusargs
+ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+DESIGN_ROW := designs/row.json
+BENCH_DIR := $(BUILD)/bench
+bench_field = $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))$(1))' $(DESIGN_ROW))
+
+bench:
+	@test -f $(DESIGN_ROW) || { echo "$(DESIGN_ROW) is missing"; exit 1; }
+	@test -f tb/row_tb.f || { echo "tb/row_tb.f is missing"; exit 1; }
+	@mkdir -p $(BENCH_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call bench_field,["bench"]["top"]) \
+		--timescale $(call bench_field,["bench"].get("timescale", "1ns/1ps")) \
+		-Mdir $(BENCH_DIR)/obj -o bench $(ASAP7_CELL_MODELS) $(RTL_SOURCES) -f tb/row_tb.f > $(BENCH_DIR)/build.log 2>&1 \
+		|| { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["bench"]["plusargs"]))' $(DESIGN_ROW) \
+		> $(BENCH_DIR)/runs.txt
+	@period=$(call bench_field,["clocks"][0]["period_ns"]); failed=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+		$(BENCH_DIR)/obj/bench $$plusargs +period_ns=$$period > "$(BENCH_DIR)/$$name.log" 2>&1; \
+		if [ "$$(tail -n 1 "$(BENCH_DIR)/$$name.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
+			echo "pass  $$plusargs"; \
+		else \
+			echo "FAIL  $$plusargs"; failed=1; \
+		fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	exit $$failed
+
+# protocol models
+model:
+	$(MAKE) -C model/murphi
+
+# layout, scan, views and sign-off
+-include flow/layout.mk
+
+clean-synth:
+	rm -rf $(BUILD)/synth
+
+FORCE:
+
+.PHONY: synth synth-tile synth-center synth-row lint bench model clean-synth FORCE

@@ -1,0 +1,52 @@
+# core_clk
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 20 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode holds the scan muxes on the chains and the clock gates open
+set_case_analysis 1 [get_ports scan_en]
+
+# port drive and load
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# engine column (north)
+set_input_delay -clock core_clk -max 315 [get_ports north_* -filter "direction == input"]
+set_input_delay -clock core_clk -min 0 [get_ports north_* -filter "direction == input"]
+set_output_delay -clock core_clk -max 315 [get_ports north_* -filter "direction == output"]
+set_output_delay -clock core_clk -min 0 [get_ports north_* -filter "direction == output"]
+
+# memory tile (south)
+set_input_delay -clock core_clk -max 355 [get_ports south_* -filter "direction == input"]
+set_input_delay -clock core_clk -min 0 [get_ports south_* -filter "direction == input"]
+set_output_delay -clock core_clk -max 355 [get_ports south_* -filter "direction == output"]
+set_output_delay -clock core_clk -min 0 [get_ports south_* -filter "direction == output"]
+
+# links to the neighboring blocks (west, east)
+# the negative minimum output delay holds each link output for 40 ps after the
+# clock pin, which covers the skew and unshared variation between adjacent blocks
+set_input_delay -clock core_clk -max 345 [get_ports {west_* east_*} -filter "direction == input"]
+set_input_delay -clock core_clk -min 0 [get_ports {west_* east_*} -filter "direction == input"]
+set_output_delay -clock core_clk -max 345 [get_ports {west_* east_*} -filter "direction == output"]
+set_output_delay -clock core_clk -min -40 [get_ports {west_* east_*} -filter "direction == output"]
+
+# column strap, tied at the row
+set_input_delay -clock core_clk 0 [get_ports col_id]
+
+# reset
+# core_rst_n is asynchronous and reaches only the reset synchronizer, so it is
+# bounded to one core cycle with no hold check
+set_max_delay 680 -ignore_clock_latency -from [get_ports core_rst_n]
+set_false_path -hold -from [get_ports core_rst_n]
+
+# scan chains
+set_input_delay -clock core_clk -max 2050 [get_ports scan_in]
+set_input_delay -clock core_clk -min 0 [get_ports scan_in]
+set_output_delay -clock core_clk -max 2050 [get_ports scan_out]
+set_output_delay -clock core_clk -min 0 [get_ports scan_out]
