@@ -89,7 +89,10 @@
   },
   "spec": "doc/spec.rst",
   "model": "model/row_model_pkg.sv",
-  "macros": [],
+  "macros": [
+    "switch_tile",
+    "switch_center"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/layout.mk",

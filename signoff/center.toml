@@ -13,3 +13,34 @@ sdc = ["constraints/center_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/center_shift.sdc"]
+
+[[timing.port]]
+name = ["west_*", "east_*"]
+input_ns = [0.0, 0.345]
+output_ns = [-0.040, 0.345]
+against = "pin"
+
+[[timing.port]]
+name = ["noc_rx_*", "noc_tx_*"]
+input_ns = [0.0, 0.550]
+output_ns = [0.0, 0.550]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+against = "pin"
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.050]
+output_ns = [0.0, 2.050]
+against = "pin"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
