@@ -79,9 +79,12 @@
       "+test=virus",
       "+test=latency",
       "+test=routing",
+      "+test=routing +seed=2",
       "+test=reduction",
+      "+test=reduction +seed=3",
       "+test=config",
       "+test=reset",
+      "+test=reset +seed=4",
       "+test=reset_min",
       "+test=noc"
     ],

@@ -1,0 +1,40 @@
++incdir+tb
+-v ${FLOW_HOME}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+rtl/common/noc_pkg.sv
+rtl/common/clock_gate.sv
+rtl/common/reset_synchronizer.sv
+rtl/common/synchronizer.sv
+rtl/link/link_input.sv
+rtl/link/link_output.sv
+rtl/switch/config_registers.sv
+rtl/switch/error_counter.sv
+rtl/switch/flit_buffer.sv
+rtl/switch/group_table.sv
+rtl/switch/join_control.sv
+rtl/switch/route_compute.sv
+rtl/switch/switch_allocator.sv
+rtl/switch/switch_core.sv
+rtl/reduce/fp32_adder.sv
+rtl/reduce/reduction_assembler.sv
+rtl/reduce/reduction_lane.sv
+rtl/reduce/reduction_unit.sv
+rtl/reduce/reduction_word_queue.sv
+rtl/tile/switch_tile.sv
+rtl/tile/tile_route.sv
+rtl/center/center_route.sv
+rtl/center/noc_async_fifo.sv
+rtl/center/noc_beat_accept.sv
+rtl/center/noc_beat_form.sv
+rtl/center/noc_beat_split.sv
+rtl/center/noc_bridge.sv
+rtl/center/noc_flit_accept.sv
+rtl/center/noc_gray_pointer.sv
+rtl/center/noc_reset_handshake.sv
+rtl/center/switch_center.sv
+rtl/row/switch_row.sv
+model/row_model_pkg.sv
+tb/row_tb_pkg.sv
+tb/link_neighbor.sv
+tb/chip_noc.sv
+tb/axis_checker.sv
+tb/row_tb.sv

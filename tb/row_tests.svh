@@ -1,0 +1,896 @@
+  // signed zeros, subnormals, normal extremes, infinities, NaNs and ties
+  int unsigned special_words[] = '{
+    32'h0000_0000, 32'h8000_0000, 32'h0000_0001, 32'h807F_FFFF, 32'h0040_0000,
+    32'h0080_0000, 32'h8080_0000, 32'h0080_0001, 32'h8080_0001, 32'h00FF_FFFF,
+    32'h7F7F_FFFF, 32'hFF7F_FFFF, 32'h7F00_0000, 32'h7F80_0000, 32'hFF80_0000,
+    32'h7FC0_0000, 32'h7F80_0001, 32'hFFC0_0001, 32'h7FFF_FFFF, 32'h3F80_0000,
+    32'hBF80_0000, 32'h3F80_0001, 32'h3380_0000, 32'h3380_0001, 32'hB380_0000,
+    32'h3400_0000, 32'h4B80_0000, 32'h4B7F_FFFF, 32'hCB80_0000, 32'h3F00_0000,
+    32'h3EFF_FFFF, 32'hC000_0000
+  };
+
+  row_model probe = new();
+
+  task automatic run_cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  task automatic case_begin(string name);
+    $display("cycle %0d: case %s", cycle, name);
+  endtask
+
+  function automatic void queue_flit(int endpoint, flit_t flit);
+    if (endpoint == ENDPOINT_NOC)
+      noc_queue.push_back(flit);
+    else
+      send_queue[2 * endpoint + flit.vc].push_back(flit);
+  endfunction
+
+  function automatic flit_t make_flit(bit vc, logic [15:0] head, logic [127:0] data);
+    flit_t flit;
+    flit.vc = vc;
+    flit.head = head;
+    flit.data = data;
+    return flit;
+  endfunction
+
+  function automatic void config_write(int target, int address, logic [31:0] value);
+    noc_queue.push_back(make_flit(1'b0, config_head(target, 0, address), {random.word(), random.word(), random.word(), value}));
+  endfunction
+
+  function automatic void config_read(int target, int address);
+    noc_queue.push_back(make_flit(1'b0, config_head(target, 1, address), random.payload()));
+  endfunction
+
+  function automatic void set_entry(int block, int group, logic [3:0] fork_mask, logic [3:0] expected, int parent, bit root);
+    config_write(block, REG_GROUP + group, 32'(entry_value(fork_mask, expected, parent, root)));
+  endfunction
+
+  function automatic logic [127:0] special_payload(int percent);
+    logic [127:0] data;
+    data = random.payload();
+    for (int word = 0; word < 4; word++)
+      if (random.chance(percent))
+        data[32 * word +: 32] = special_words[random.below(special_words.size())];
+    return data;
+  endfunction
+
+  task automatic wait_row_up(int timeout);
+    int waited;
+    waited = 0;
+    while (row_up != 16'hFFFF || noc_rx_tready !== 1'b1) begin
+      run_cycles(1);
+      waited++;
+      if (waited > timeout) begin
+        bench_error($sformatf("cycle %0d: the row is not up %0d cycles after reset (up %04h, tready %b)",
+                              cycle, timeout, row_up, noc_rx_tready));
+        return;
+      end
+    end
+  endtask
+
+  // idle means nothing queued, nothing expected and nothing delivered for a while
+  task automatic wait_idle(string label, int timeout = 2000);
+    int waited;
+    int quiet;
+    int matched;
+    waited = 0;
+    quiet = 0;
+    matched = board.matched;
+    while (quiet < 24) begin
+      run_cycles(1);
+      waited++;
+      if (queued() == 0 && board.outstanding() == 0 && board.matched == matched)
+        quiet++;
+      else
+        quiet = 0;
+      matched = board.matched;
+      if (waited > timeout) begin
+        bench_error($sformatf("cycle %0d: %s hangs: %0d flits still queued, %0d expected at the outputs",
+                              cycle, label, queued(), board.outstanding()));
+        board.report_missing();
+        board.make_all_optional();
+        board.forget_optional();
+        return;
+      end
+    end
+    board.forget_optional();
+  endtask
+
+  // replies come back behind every write on their paths
+  task automatic config_fence(string label);
+    config_read(0, REG_IDENTITY);
+    config_read(7, REG_IDENTITY);
+    config_read(CENTER, REG_IDENTITY);
+    wait_idle(label);
+  endtask
+
+  task automatic check_counters(string label);
+    for (int block = 0; block < BLOCKS; block++)
+      for (int counter = 0; counter < ERRORS; counter++)
+        config_read(block, REG_ERROR + counter);
+    wait_idle({label, " counters"});
+  endtask
+
+  task automatic clear_counters();
+    for (int block = 0; block < BLOCKS; block++)
+      for (int counter = 0; counter < ERRORS; counter++)
+        config_write(block, REG_ERROR + counter, 0);
+  endtask
+
+  task automatic set_rates(int send, int accept);
+    for (int endpoint = 0; endpoint < 16; endpoint++) begin
+      send_percent[endpoint] = send;
+      accept_percent[endpoint] = accept;
+    end
+  endtask
+
+  task automatic random_rates();
+    for (int endpoint = 0; endpoint < 16; endpoint++) begin
+      send_percent[endpoint] = 30 + random.below(71);
+      accept_percent[endpoint] = 20 + random.below(81);
+    end
+    noc_valid_percent = 30 + random.below(71);
+    noc_ready_percent = 20 + random.below(81);
+    noc_pair_percent = random.below(101);
+  endtask
+
+  // the neighbors of even endpoints leave reset before the row and the others after it
+  task automatic start_row(int core_length = 40, real noc_length = 30.0);
+    core_rst_n = 1'b0;
+    noc_rst_n = 1'b0;
+    core_in_reset = 1;
+    for (int endpoint = 0; endpoint < 16; endpoint += 2)
+      neighbor_reset[endpoint] = 0;
+    fork
+      begin
+        run_cycles(core_length);
+        core_rst_n = 1'b1;
+        core_in_reset = 0;
+      end
+      begin
+        #(noc_length);
+        noc_rst_n = 1'b1;
+      end
+    join
+    run_cycles(6);
+    for (int endpoint = 1; endpoint < 16; endpoint += 2)
+      neighbor_reset[endpoint] = 0;
+    wait_row_up(200);
+  endtask
+
+  task automatic core_reset_pulse(int length);
+    core_rst_n = 1'b0;
+    core_in_reset = 1;
+    model.reset();
+    board.make_all_optional();
+    run_cycles(length);
+    core_rst_n = 1'b1;
+    core_in_reset = 0;
+  endtask
+
+  task automatic noc_reset_pulse(real length);
+    noc_rst_n = 1'b0;
+    board.make_optional(ENDPOINT_NOC);
+    board.make_source_optional(ENDPOINT_NOC);
+    #(length);
+    noc_rst_n = 1'b1;
+  endtask
+
+  // the NoC port reopens at most 14 ns after a reset ends and 4 noc_clk cycles later
+  task automatic check_reopen(realtime released);
+    while (noc_rx_tready !== 1'b1 && $realtime - released < 100.0)
+      @(posedge noc_clk);
+    if ($realtime - released > 18.05)
+      bench_error($sformatf("cycle %0d: noc_rx_tready rises %0.2f ns after the reset ends", cycle, $realtime - released));
+  endtask
+
+  task automatic finish_run();
+    wait_idle("end of run");
+    check_counters("end of run");
+    board.report_missing();
+    $display("matched %0d flits, %0d lost in resets, %0d NoC beats in, %0d out (%0d with two flits)",
+             board.matched, board.lost, noc_beats_in, noc_beats_out, noc_pairs_out);
+    if (bench_errors == 0 && board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d bench errors, %0d scoreboard errors", bench_errors, board.errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // with clean set, only flits that reach an output without counting an error
+  function automatic void random_column_traffic(int count, int noc_percent, bit clean = 0);
+    logic [15:0] head;
+    int endpoint;
+    int queued_flits;
+    packet_t packet;
+    int errors;
+    queued_flits = 0;
+    while (queued_flits < count) begin
+      endpoint = random.chance(noc_percent) ? ENDPOINT_NOC : random.below(16);
+      if (random.chance(50)) begin
+        head = mask_head(random.chance(40) ? 8'(1 << random.below(8)) : 8'(random.word()),
+                         random.chance(60), random.chance(60), random.chance(30), 3'(random.word()));
+      end else begin
+        head = range_head(random.below(8), random.below(8), random.chance(60), random.chance(60),
+                          random.chance(30), 2'(random.word()));
+      end
+
+      errors = 0;
+      if (clean) begin
+        probe.reset();
+        packet.flit = make_flit(1'b0, head, '0);
+        probe.inject(endpoint, packet);
+        for (int block = 0; block < BLOCKS; block++)
+          for (int counter = 0; counter < ERRORS; counter++)
+            errors += probe.error_count[block][counter];
+        for (int output_endpoint = 0; output_endpoint < ENDPOINTS; output_endpoint++)
+          probe.delivered[output_endpoint].delete();
+      end
+
+      if (errors == 0) begin
+        queue_flit(endpoint, make_flit(1'b0, head, random.payload()));
+        queued_flits++;
+      end
+    end
+  endfunction
+
+  // rate over a window, as a percentage, rounded
+  function automatic int percent(int count, int window, int full_per_cycle_x4);
+    return (count * 400 + window * full_per_cycle_x4 / 2) / (window * full_per_cycle_x4);
+  endfunction
+
+  // all-reduce rooted at the center: every tile joins its engine, its memory tile and its outer
+  // neighbor, and the result comes back on every branch and to the NoC
+  task automatic configure_center_reduction(int group, bit noc_branch);
+    for (int tile = 0; tile < 8; tile++) begin
+      logic [3:0] outer;
+      outer = '0;
+      if (tile != 0 && tile != 7)
+        outer[(tile <= 3) ? WEST : EAST] = 1'b1;
+      set_entry(tile, group, outer | 4'b1100, outer | 4'b1100, (tile <= 3) ? EAST : WEST, 1'b0);
+    end
+    set_entry(CENTER, group, 4'b0111, noc_branch ? 4'b0111 : 4'b0011, 0, 1'b1);
+  endtask
+
+  // runs
+
+  task automatic test_routing();
+    logic [15:0] head;
+    int endpoint;
+    int group;
+    watchdog_cycles = 9000;
+    start_row();
+
+    case_begin("column mask and column range routing");
+    random_rates();
+    random_column_traffic(900, 10);
+    wait_idle("column routing");
+
+    case_begin("group forwarding with forks toward the end links");
+    set_rates(100, 100);
+    noc_valid_percent = 100;
+    noc_ready_percent = 100;
+    for (int block = 0; block < BLOCKS; block++)
+      for (group = 0; group < 12; group++)
+        set_entry(block, group, 4'(random.word()), 4'b0000, random.below(4), 1'b0);
+    set_entry(0, 12, 4'b1111, 4'b0000, 0, 1'b0);
+    set_entry(7, 12, 4'b1111, 4'b0000, 1, 1'b0);
+    for (int tile = 1; tile < 7; tile++)
+      set_entry(tile, 12, 4'b1111, 4'b0000, 0, 1'b0);
+    set_entry(CENTER, 12, 4'b0111, 4'b0000, 0, 1'b0);
+    config_fence("group tables");
+    random_rates();
+    for (int index = 0; index < 700; index++) begin
+      endpoint = random.chance(10) ? ENDPOINT_NOC : random.below(16);
+      group = random.below(13);
+      queue_flit(endpoint, make_flit(1'b0, group_head(group, 8'(random.word())), random.payload()));
+    end
+    wait_idle("group forwarding");
+
+    case_begin("drop rules");
+    set_entry(2, 20, 4'b1000, 4'b0100, 0, 1'b1);
+    set_entry(0, 21, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(7, 22, 4'b0000, 4'b0100, EAST, 1'b0);
+    set_entry(0, 23, 4'b0001, 4'b0100, 0, 1'b1);
+    set_entry(7, 24, 4'b1010, 4'b0100, 0, 1'b1);
+    set_entry(5, 25, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    config_fence("drop tables");
+    for (int index = 0; index < 40; index++) begin
+      endpoint = random.chance(15) ? ENDPOINT_NOC : random.below(16);
+      head = 16'(random.word());
+      if (head[15:14] == 2'b10)
+        head[15:14] = 2'b00;
+      if (endpoint == ENDPOINT_NOC && head[15:14] == 2'b11)
+        head[15:14] = 2'b01;
+      queue_flit(endpoint, make_flit(1'b1, head, random.payload()));
+      endpoint = random.below(16);
+      queue_flit(endpoint, make_flit(1'b0, config_head(random.below(16), random.chance(50), random.below(512)),
+                                     random.payload()));
+    end
+    for (int index = 0; index < 12; index++) begin
+      queue_flit(10, make_flit(1'b1, group_head(20, 8'(index)), random.payload()));
+      queue_flit(2, make_flit(1'b1, group_head(20, 8'(index)), random.payload()));
+      queue_flit(0, make_flit(1'b1, group_head(21, 8'(index)), random.payload()));
+      queue_flit(7, make_flit(1'b1, group_head(22, 8'(index)), random.payload()));
+      queue_flit(0, make_flit(1'b1, group_head(23, 8'(index)), random.payload()));
+      queue_flit(7, make_flit(1'b1, group_head(24, 8'(index)), random.payload()));
+      queue_flit(5, make_flit(1'b1, group_head(25, 8'(index)), random.payload()));
+      queue_flit(13, make_flit(1'b1, group_head(25, 8'(index)), random.payload()));
+    end
+    wait_idle("drop rules");
+    check_counters("drop rules");
+  endtask
+
+  task automatic test_reduction();
+    watchdog_cycles = 9000;
+    start_row();
+
+    case_begin("arithmetic corner cases at every tile");
+    for (int tile = 0; tile < 8; tile++)
+      set_entry(tile, 30 + tile, 4'b1100, 4'b1100, 0, 1'b1);
+    config_fence("tile roots");
+    random_rates();
+    for (int round = 0; round < 80; round++)
+      for (int tile = 0; tile < 8; tile++) begin
+        queue_flit(tile, make_flit(1'b1, group_head(30 + tile, 8'(round)), special_payload(90)));
+        queue_flit(8 + tile, make_flit(1'b1, group_head(30 + tile, 8'(round)), special_payload(90)));
+      end
+    wait_idle("tile roots");
+
+    case_begin("three-branch joins, pass-through and a center root with the NoC");
+    set_entry(0, 40, 4'b1100, 4'b1100, EAST, 1'b0);
+    set_entry(1, 40, 4'b1101, 4'b1101, EAST, 1'b0);
+    set_entry(2, 40, 4'b0001, 4'b0000, EAST, 1'b0);
+    set_entry(3, 40, 4'b1101, 4'b0101, EAST, 1'b0);
+    set_entry(4, 40, 4'b0100, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 40, 4'b0111, 4'b0111, 0, 1'b1);
+    set_entry(5, 41, 4'b0100, 4'b1000, 0, 1'b1);
+    set_entry(6, 42, 4'b1000, 4'b0100, EAST, 1'b0);
+    set_entry(7, 42, 4'b1000, 4'b0001, 0, 1'b1);
+    config_fence("trees");
+    random_rates();
+    for (int round = 0; round < 40; round++) begin
+      queue_flit(0, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(8, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(1, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(9, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(3, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(4, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(40, 8'(round)), special_payload(60)));
+      queue_flit(13, make_flit(1'b1, group_head(41, 8'(round)), special_payload(80)));
+      queue_flit(6, make_flit(1'b1, group_head(42, 8'(round)), special_payload(80)));
+    end
+    wait_idle("trees");
+  endtask
+
+  task automatic test_config();
+    watchdog_cycles = 12000;
+    start_row();
+
+    case_begin("identity, read-back and reply format");
+    for (int block = 0; block < BLOCKS; block++) begin
+      config_read(block, REG_IDENTITY);
+      set_entry(block, 5, 4'(random.word()), 4'b0101, random.below(3), random.chance(50));
+      config_read(block, REG_GROUP + 5);
+      for (int address = REG_CREDIT_LIMIT; address < REG_CREDIT_LIMIT + 8; address++)
+        config_read(block, address);
+    end
+    wait_idle("identity");
+
+    case_begin("writes out of range and unlisted registers");
+    for (int block = 0; block < BLOCKS; block++) begin
+      config_write(block, REG_CREDIT_LIMIT + 1, 0);
+      config_write(block, REG_CREDIT_LIMIT + 2, DEPTH + 1);
+      config_write(block, REG_CREDIT_LIMIT + 3, 15);
+      config_write(block, REG_CREDIT_LIMIT, 32'h0000_0018);
+      config_write(block, REG_CREDIT_LIMIT + 1, 1);
+      config_read(block, REG_CREDIT_LIMIT);
+      config_read(block, REG_CREDIT_LIMIT + 1);
+      config_read(block, REG_CREDIT_LIMIT + 2);
+      config_write(block, REG_CREDIT_LIMIT + 1, DEPTH);
+      config_write(block, REG_GROUP + 6, 32'(entry_value(4'b0011, 4'b1111, 0, 0)));
+      config_read(block, REG_GROUP + 6);
+      config_read(block, REG_ERROR + 6);
+      config_read(block, 'h0C8);
+      config_read(block, 'h1FF);
+      config_write(block, 'h100, 1);
+    end
+    config_read(15, REG_IDENTITY);
+    config_read(9, REG_IDENTITY);
+    config_write(12, REG_ERROR, 0);
+    config_write(CENTER, REG_CREDIT_LIMIT + 4, 4);
+    config_read(CENTER, REG_CREDIT_LIMIT + 4);
+    wait_idle("bounds");
+    check_counters("bounds");
+    clear_counters();
+    check_counters("cleared");
+
+    case_begin("broadcast write");
+    config_write(15, REG_GROUP + 9, 32'(entry_value(4'b0110, 4'b0000, 1, 1'b0)));
+    for (int block = 0; block < BLOCKS; block++)
+      config_read(block, REG_GROUP + 9);
+    wait_idle("broadcast");
+
+    case_begin("credit limit at its bounds on north2");
+    send_percent[2] = 0;
+    run_cycles(40);
+    if (held_credits[2][0] != DEPTH)
+      bench_error($sformatf("cycle %0d: north2 holds %0d credits with the row idle, not D", cycle, held_credits[2][0]));
+    config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, 1);
+    config_fence("limit 1");
+    for (int index = 0; index < DEPTH; index++)
+      queue_flit(2, make_flit(1'b0, mask_head(8'b0000_0100, 0, 1, 0), random.payload()));
+    send_percent[2] = 100;
+    wait_idle("limit 1 traffic");
+    send_percent[2] = 0;
+    credit_bound[2][0] = 1;
+    queue_flit(2, make_flit(1'b0, mask_head(8'b0000_0100, 0, 1, 0), random.payload()));
+    run_cycles(40);
+    if (held_credits[2][0] != 1)
+      bench_error($sformatf("cycle %0d: north2 holds %0d credits under a limit of 1", cycle, held_credits[2][0]));
+    send_percent[2] = 100;
+    for (int index = 0; index < 20; index++)
+      queue_flit(2, make_flit(1'b0, mask_head(8'b0000_0100, 0, 1, 0), random.payload()));
+    wait_idle("limit 1 stream");
+    credit_bound[2][0] = DEPTH;
+    config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, DEPTH);
+    config_fence("limit D");
+    send_percent[2] = 0;
+    run_cycles(40);
+    if (held_credits[2][0] != DEPTH)
+      bench_error($sformatf("cycle %0d: north2 holds %0d credits after the limit returns to D", cycle, held_credits[2][0]));
+    send_percent[2] = 100;
+
+    case_begin("table write followed by a flit on the same port");
+    set_entry(CENTER, 7, 4'b0001, 4'b0000, 0, 1'b0);
+    set_entry(3, 7, 4'b0001, 4'b0000, 0, 1'b0);
+    for (int index = 0; index < 24; index++) begin
+      set_entry(2, 7, (index % 2 == 0) ? 4'b0100 : 4'b1000, 4'b0000, 0, 1'b0);
+      noc_queue.push_back(make_flit(1'b0, group_head(7, 8'(index)), random.payload()));
+    end
+    wait_idle("write then flit");
+
+    case_begin("write to a busy entry, flush and rewrite");
+    set_entry(1, 8, 4'b1100, 4'b1100, 0, 1'b1);
+    config_fence("busy table");
+    queue_flit(1, make_flit(1'b1, group_head(8, 1), random.payload()));
+    run_cycles(60);
+    config_read(1, REG_GROUP + 8);
+    set_entry(1, 8, 4'b0100, 4'b1100, 0, 1'b1);
+    config_read(1, REG_GROUP + 8);
+    config_write(1, REG_FLUSH + 8, 0);
+    config_read(1, REG_IDENTITY);
+    config_read(1, REG_GROUP + 8);
+    set_entry(1, 8, 4'b0100, 4'b1100, 0, 1'b1);
+    config_read(1, REG_GROUP + 8);
+    wait_idle("flush");
+    queue_flit(1, make_flit(1'b1, group_head(8, 2), random.payload()));
+    queue_flit(9, make_flit(1'b1, group_head(8, 2), random.payload()));
+    wait_idle("join after flush");
+
+    case_begin("two groups sharing a link");
+    set_entry(6, 10, 4'b1100, 4'b1100, 0, 1'b1);
+    set_entry(6, 11, 4'b1100, 4'b1100, 0, 1'b1);
+    config_fence("shared tables");
+    queue_flit(6, make_flit(1'b1, group_head(10, 1), random.payload()));
+    run_cycles(30);
+    queue_flit(14, make_flit(1'b1, group_head(11, 1), random.payload()));
+    run_cycles(60);
+    config_read(6, REG_GROUP + 10);
+    config_read(6, REG_ERROR + MIXED_JOIN);
+    set_entry(6, 10, 4'b0100, 4'b1100, 0, 1'b1);
+    config_write(6, REG_FLUSH + 10, 0);
+    wait_idle("shared flush");
+    queue_flit(6, make_flit(1'b1, group_head(11, 2), random.payload()));
+    wait_idle("shared join");
+    queue_flit(6, make_flit(1'b1, group_head(10, 3), random.payload()));
+    queue_flit(14, make_flit(1'b1, group_head(10, 3), random.payload()));
+    wait_idle("shared rejoin");
+
+    case_begin("rewrites of an entry in each cycle of a reduction in flight");
+    set_entry(5, 13, 4'b1100, 4'b1100, 0, 1'b1);
+    config_fence("rewrite table");
+    for (int offset = 0; offset < 16; offset++) begin
+      set_entry(5, 13, 4'b1100, 4'b1100, 0, 1'b1);
+      run_cycles(offset);
+      queue_flit(5, make_flit(1'b1, group_head(13, 8'(offset)), random.payload()));
+      run_cycles(30);
+      queue_flit(13, make_flit(1'b1, group_head(13, 8'(offset)), random.payload()));
+      wait_idle("rewrite during a join");
+    end
+    config_write(5, REG_ERROR + CONFIG_REJECT, 0);
+
+    case_begin("malformed entries and a root with a tied-off parent");
+    set_entry(0, 12, 4'b1110, 4'b1111, WEST, 1'b0);
+    set_entry(7, 12, 4'b1110, 4'b1110, EAST, 1'b0);
+    set_entry(CENTER, 12, 4'b1111, 4'b1011, 3, 1'b0);
+    config_read(0, REG_GROUP + 12);
+    config_read(7, REG_GROUP + 12);
+    config_read(CENTER, REG_GROUP + 12);
+    wait_idle("malformed");
+  endtask
+
+  task automatic test_latency();
+    watchdog_cycles = 4000;
+    start_row();
+    for (int tile = 0; tile < 8; tile++)
+      set_entry(tile, 50, 4'b1100, 4'b1100, 0, 1'b1);
+    config_fence("latency tables");
+    board.forward_latency = 0;
+    board.reduce_latency = 0;
+
+    case_begin("forward and reduction latency without contention");
+    for (int tile = 0; tile < 8; tile++) begin
+      queue_flit(tile, make_flit(1'b0, mask_head(8'(1 << tile), 0, 1, 0), random.payload()));
+      wait_idle("forward north to south");
+      queue_flit(8 + tile, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0), random.payload()));
+      wait_idle("forward south to north");
+      queue_flit(tile, make_flit(1'b1, group_head(50), random.payload()));
+      queue_flit(8 + tile, make_flit(1'b1, group_head(50), random.payload()));
+      wait_idle("reduction");
+    end
+    $display("FIGURE fwd_latency_cycles %0d", board.forward_latency);
+    $display("FIGURE reduce_latency_cycles %0d", board.reduce_latency);
+    if (board.forward_latency > 5 || board.forward_latency < 1)
+      bench_error($sformatf("forward latency %0d cycles is outside 1 to 5", board.forward_latency));
+    if (board.reduce_latency > 11 || board.reduce_latency < 1)
+      bench_error($sformatf("reduction latency %0d cycles is outside 1 to 11", board.reduce_latency));
+  endtask
+
+  task automatic test_sustained();
+    int window;
+    int lowest_link;
+    int lowest_reduce;
+    int rate;
+    watchdog_cycles = 9000;
+    window = 300;
+    lowest_link = 1000;
+    lowest_reduce = 1000;
+    start_row();
+
+    case_begin("full-rate forwarding within each tile");
+    config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, DEPTH);
+    config_fence("limit 8");
+    for (int tile = 0; tile < 8; tile++)
+      for (int index = 0; index < ((tile == 2) ? 1200 : 420); index++) begin
+        queue_flit(tile, make_flit(1'b0, mask_head(8'(1 << tile), 0, 1, 0, 3'(index)), random.payload()));
+        queue_flit(8 + tile, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(index)), random.payload()));
+      end
+    run_cycles(60);
+    board.clear_counts();
+    run_cycles(window);
+    for (int endpoint = 0; endpoint < 16; endpoint++) begin
+      rate = percent(board.delivered_at[endpoint], window, 4);
+      if (rate < lowest_link)
+        lowest_link = rate;
+    end
+    $display("lowest output rate within the tiles: %0d%%", lowest_link);
+
+    case_begin("credit limit of north2 written to 4 and back to 8 under load");
+    config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, 4);
+    run_cycles(80);
+    credit_bound[2][0] = 4;
+    board.clear_counts();
+    run_cycles(window);
+    $display("south2 at %0d%% with a credit limit of 4", percent(board.delivered_at[10], window, 4));
+    if (percent(board.delivered_at[10], window, 4) >= 90)
+      bench_error("a credit limit of 4 does not slow north2");
+    credit_bound[2][0] = DEPTH;
+    config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, DEPTH);
+    run_cycles(80);
+    board.clear_counts();
+    run_cycles(window);
+    rate = percent(board.delivered_at[10], window, 4);
+    $display("south2 at %0d%% after the limit returns to 8", rate);
+    if (rate < lowest_link)
+      lowest_link = rate;
+    wait_idle("local streams", 3000);
+
+    case_begin("full-rate forwarding across the tiles");
+    for (int tile = 0; tile < 7; tile++)
+      for (int index = 0; index < 420; index++) begin
+        queue_flit(tile, make_flit(1'b0, mask_head(8'(1 << (tile + 1)), 0, 1, 0, 3'(index)), random.payload()));
+        queue_flit(9 + tile, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(index)), random.payload()));
+      end
+    run_cycles(80);
+    board.clear_counts();
+    run_cycles(window);
+    for (int tile = 0; tile < 7; tile++) begin
+      rate = percent(board.delivered_at[9 + tile], window, 4);
+      if (rate < lowest_link)
+        lowest_link = rate;
+      rate = percent(board.delivered_at[tile], window, 4);
+      if (rate < lowest_link)
+        lowest_link = rate;
+    end
+    wait_idle("shifted streams", 3000);
+
+    case_begin("full-rate stream from north0 into the NoC");
+    for (int index = 0; index < 420; index++)
+      queue_flit(0, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+    run_cycles(80);
+    board.clear_counts();
+    run_cycles(window);
+    rate = percent(board.delivered_at[ENDPOINT_NOC], window, 4);
+    $display("noc_tx at %0d%% of a flit per core cycle", rate);
+    if (rate < lowest_link)
+      lowest_link = rate;
+    wait_idle("stream into the NoC", 3000);
+
+    case_begin("full-rate reduction at every tile");
+    for (int tile = 0; tile < 8; tile++)
+      set_entry(tile, 50, 4'b0100, 4'b1100, 0, 1'b1);
+    config_fence("tile roots");
+    for (int tile = 0; tile < 8; tile++)
+      for (int index = 0; index < 420; index++) begin
+        queue_flit(tile, make_flit(1'b1, group_head(50, 8'(index)), random.payload()));
+        queue_flit(8 + tile, make_flit(1'b1, group_head(50, 8'(index)), random.payload()));
+      end
+    run_cycles(80);
+    board.clear_counts();
+    run_cycles(window);
+    for (int tile = 0; tile < 8; tile++) begin
+      rate = percent(board.delivered_at[tile], window, LANES);
+      if (rate < lowest_reduce)
+        lowest_reduce = rate;
+    end
+    wait_idle("tile reductions", 3000);
+
+    case_begin("full-rate all-reduce rooted at the center with the NoC in its fork mask");
+    configure_center_reduction(51, 0);
+    config_fence("center tree");
+    for (int endpoint = 0; endpoint < 16; endpoint++)
+      for (int index = 0; index < 420; index++)
+        queue_flit(endpoint, make_flit(1'b1, group_head(51, 8'(index)), random.payload()));
+    run_cycles(120);
+    board.clear_counts();
+    run_cycles(window);
+    rate = percent(board.delivered_at[ENDPOINT_NOC], window, LANES);
+    $display("center joins at %0d%%", rate);
+    if (rate < lowest_reduce)
+      lowest_reduce = rate;
+    wait_idle("center reduction", 3000);
+
+    $display("FIGURE reduce_rate_pct %0d", lowest_reduce);
+    $display("FIGURE link_rate_pct %0d", lowest_link);
+  endtask
+
+  // an all-reduce at the center with the NoC as a branch, and a broadcast from the NoC
+  // on every forward branch of every block
+  task automatic test_virus();
+    int window;
+    int lowest;
+    int rate;
+    watchdog_cycles = 6000;
+    window = 1500;
+    start_row();
+    configure_center_reduction(52, 1);
+    for (int tile = 0; tile < 8; tile++)
+      set_entry(tile, 53, (tile <= 3) ? 4'b1101 : 4'b1110, 4'b0000, 0, 1'b0);
+    set_entry(CENTER, 53, 4'b0011, 4'b0000, 0, 1'b0);
+    config_fence("virus tables");
+
+    case_begin("power virus");
+    for (int index = 0; index < window / 2 + 300; index++) begin
+      for (int endpoint = 0; endpoint < 16; endpoint++)
+        queue_flit(endpoint, make_flit(1'b1, group_head(52, 8'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b1, group_head(52, 8'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b0, group_head(53, 8'(index)), random.payload()));
+    end
+    run_cycles(150);
+    board.clear_counts();
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    run_cycles(window);
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    lowest = 1000;
+    for (int endpoint = 0; endpoint < 16; endpoint++) begin
+      rate = percent(board.delivered_at[endpoint], window, 4);
+      if (rate < lowest)
+        lowest = rate;
+    end
+    $display("center joins at %0d%% of LANES/4 in the window, engine and memory-tile outputs at %0d%% or more",
+             percent(board.reduced_at[ENDPOINT_NOC], window, LANES), lowest);
+    wait_idle("virus", 3000);
+  endtask
+
+  task automatic test_reset();
+    watchdog_cycles = 9000;
+    start_row();
+
+    case_begin("core reset alone in mid-traffic, then an access in the first cycle");
+    random_rates();
+    random_column_traffic(600, 15, 1);
+    run_cycles(150);
+    core_reset_pulse(16);
+    config_read(CENTER, REG_IDENTITY);
+    config_read(4, REG_IDENTITY);
+    random_column_traffic(200, 15, 1);
+    wait_row_up(200);
+    wait_idle("after core reset");
+    check_counters("after core reset");
+
+    case_begin("NoC reset alone in mid-traffic, then an access in the first cycle");
+    random_column_traffic(600, 30, 1);
+    run_cycles(150);
+    noc_reset_pulse(12.0);
+    config_read(CENTER, REG_IDENTITY);
+    random_column_traffic(100, 30, 1);
+    wait_idle("after NoC reset");
+
+    case_begin("each neighbor reset alone in mid-traffic");
+    set_rates(100, 100);
+    for (int endpoint = 0; endpoint < 16; endpoint += 3) begin
+      random_column_traffic(250, 10, 1);
+      run_cycles(40 + random.below(40));
+      neighbor_reset[endpoint] = 1;
+      run_cycles(10 + random.below(20));
+      neighbor_reset[endpoint] = 0;
+    end
+    wait_idle("neighbor resets");
+
+    case_begin("neighbors leaving reset before and after a row reset");
+    random_column_traffic(300, 10, 1);
+    run_cycles(50);
+    for (int endpoint = 0; endpoint < 16; endpoint++)
+      neighbor_reset[endpoint] = 1;
+    core_reset_pulse(20);
+    for (int endpoint = 0; endpoint < 16; endpoint += 2)
+      neighbor_reset[endpoint] = 0;
+    run_cycles(50);
+    for (int endpoint = 1; endpoint < 16; endpoint += 2)
+      neighbor_reset[endpoint] = 0;
+    wait_row_up(200);
+    wait_idle("reset order");
+  endtask
+
+  task automatic test_reset_min();
+    int beats;
+    int sent;
+    watchdog_cycles = 14000;
+
+    case_begin("both resets at their minimum length from the start state");
+    start_row(3, 2.04);
+    random_column_traffic(100, 20, 1);
+    wait_idle("first traffic");
+
+    case_begin("each reset in each cycle of a transfer between the clocks");
+    for (int kind = 0; kind < 3; kind++)
+      for (int offset = 0; offset < 10; offset++) begin
+        beats = noc_beats_in;
+        sent = flits_sent[3];
+        noc_queue.push_back(make_flit(1'b0, mask_head(8'h81, 1, 1, 0), random.payload()));
+        noc_queue.push_back(make_flit(1'b0, mask_head(8'h18, 1, 0, 0), random.payload()));
+        queue_flit(3, make_flit(1'b0, mask_head(8'h00, 0, 0, 1), random.payload()));
+        while (noc_beats_in == beats || flits_sent[3] == sent)
+          run_cycles(1);
+        run_cycles(offset);
+        fork
+          begin
+            if (kind != 1)
+              core_reset_pulse(3);
+          end
+          begin
+            if (kind != 0)
+              noc_reset_pulse(2.04);
+          end
+        join
+        check_reopen($realtime);
+        wait_row_up(200);
+        config_read(3, REG_IDENTITY);
+        queue_flit(12, make_flit(1'b0, mask_head(8'h00, 0, 0, 1), random.payload()));
+        wait_idle("reset in transfer", 2000);
+      end
+
+    case_begin("each reset at every NoC clock phase under backpressure");
+    noc_ready_percent = 25;
+    noc_valid_percent = 60;
+    for (int kind = 0; kind < 2; kind++)
+      for (int phase = 0; phase < 10; phase++) begin
+        random_column_traffic(60, 40, 1);
+        for (int tile = 0; tile < 8; tile++)
+          queue_flit(tile, make_flit(1'b0, mask_head(8'h00, 0, 0, 1), random.payload()));
+        run_cycles(30);
+        @(posedge noc_clk);
+        #(0.1 * phase + 0.01);
+        if (kind == 0)
+          core_reset_pulse(3);
+        else
+          noc_reset_pulse(2.04);
+        check_reopen($realtime);
+        wait_row_up(200);
+        config_read(CENTER, REG_IDENTITY);
+        wait_idle("reset under backpressure", 3000);
+      end
+  endtask
+
+  task automatic test_noc();
+    int delivered;
+    int blocked;
+    watchdog_cycles = 12000;
+    start_row();
+
+    case_begin("NoC port under backpressure");
+    noc_valid_percent = 35;
+    noc_ready_percent = 20;
+    noc_pair_percent = 50;
+    noc_empty_percent = 10;
+    for (int index = 0; index < 300; index++) begin
+      queue_flit(ENDPOINT_NOC, make_flit(1'b0, mask_head(8'(random.word()), random.chance(70), random.chance(70), 0),
+                                         random.payload()));
+      queue_flit(random.below(16), make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+    end
+    wait_idle("backpressure");
+
+    case_begin("NoC port at full rate both ways");
+    noc_valid_percent = 100;
+    noc_ready_percent = 100;
+    noc_pair_percent = 100;
+    noc_empty_percent = 0;
+    for (int index = 0; index < 300; index++) begin
+      queue_flit(ENDPOINT_NOC, make_flit(1'b0, mask_head(8'(random.word()), 1, 1, 0), random.payload()));
+      queue_flit(index % 16, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+    end
+    wait_idle("full rate");
+
+    case_begin("fork reservation against two unicast streams");
+    grant_period[2] = 2;
+    grant_phase[2] = 0;
+    accept_period[2] = 2;
+    grant_period[10] = 2;
+    grant_phase[10] = 1;
+    accept_period[10] = 2;
+    for (int index = 0; index < 500; index++) begin
+      queue_flit(10, make_flit(1'b0, mask_head(8'b0000_0100, 1, 0, 0, 3'(index)), random.payload()));
+      queue_flit(2, make_flit(1'b0, mask_head(8'b0000_0100, 0, 1, 0, 3'(index)), random.payload()));
+    end
+    for (int index = 0; index < 10; index++)
+      queue_flit(1, make_flit(1'b0, mask_head(8'b0000_0100, 1, 1, 0, 3'(index)), random.payload()));
+    run_cycles(700);
+    blocked = 0;
+    for (int endpoint = 0; endpoint < 16; endpoint++)
+      for (int index = 0; index < board.pending[endpoint].size(); index++)
+        if (board.pending[endpoint][index].source == 2 * 1)
+          blocked++;
+    if (blocked != 0)
+      bench_error($sformatf("cycle %0d: %0d fork copies from north1 still wait while the streams run", cycle, blocked));
+    if (send_queue[2 * 2].size() == 0 || send_queue[2 * 10].size() == 0)
+      bench_error("the streams ended before the forks were checked");
+    wait_idle("fork reservation", 4000);
+    grant_period[2] = 1;
+    accept_period[2] = 1;
+    grant_period[10] = 1;
+    accept_period[10] = 1;
+
+    case_begin("reduction flits from the NoC behind the forward flits they wait on");
+    set_entry(3, 60, 4'b0000, 4'b0100, EAST, 1'b0);
+    set_entry(CENTER, 60, 4'b0100, 4'b0101, 0, 1'b1);
+    config_fence("operand tree");
+    for (int index = 0; index < 12; index++)
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'b0000_1000, 1, 0, 0, 3'(index)), random.payload()));
+    for (int index = 0; index < 12; index++)
+      noc_queue.push_back(make_flit(1'b1, group_head(60, 8'(index)), random.payload()));
+    delivered = board.delivered_at[3];
+    while (board.delivered_at[3] < delivered + 12)
+      run_cycles(1);
+    for (int index = 0; index < 12; index++)
+      queue_flit(3, make_flit(1'b1, group_head(60, 8'(index)), random.payload()));
+    wait_idle("operands first");
+
+    case_begin("reduction flits from the NoC ahead of the forward flits they wait on");
+    for (int index = 0; index < 40; index++)
+      noc_queue.push_back(make_flit(1'b1, group_head(60, 8'(index)), random.payload()));
+    for (int index = 0; index < 4; index++)
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'b0000_1000, 1, 0, 0, 3'(index)), random.payload()));
+    delivered = board.delivered_at[3];
+    run_cycles(400);
+    if (board.delivered_at[3] != delivered)
+      bench_error("forward flits behind waiting reduction flits were delivered, unlike the stated outcome");
+    else
+      $display("cycle %0d: the NoC ingress holds, as stated, until the joins complete", cycle);
+    for (int index = 0; index < 40; index++)
+      queue_flit(3, make_flit(1'b1, group_head(60, 8'(index)), random.payload()));
+    wait_idle("operands last");
+  endtask
