@@ -64,7 +64,7 @@ bench:
 	@mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module $(call bench_field,["bench"]["top"]) \
 		--timescale $(call bench_field,["bench"].get("timescale", "1ns/1ps")) \
-		-Mdir $(BENCH_DIR)/obj -o bench $(ASAP7_CELL_MODELS) $(RTL_SOURCES) -f tb/row_tb.f > $(BENCH_DIR)/build.log 2>&1 \
+		-Mdir $(BENCH_DIR)/obj -o bench -f tb/row_tb.f > $(BENCH_DIR)/build.log 2>&1 \
 		|| { tail -n 20 $(BENCH_DIR)/build.log; exit 1; }
 	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); print("\n".join(design["bench"]["plusargs"]))' $(DESIGN_ROW) \
 		> $(BENCH_DIR)/runs.txt
@@ -72,7 +72,7 @@ bench:
 	while read -r plusargs; do \
 		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
 		$(BENCH_DIR)/obj/bench $$plusargs +period_ns=$$period > "$(BENCH_DIR)/$$name.log" 2>&1; \
-		if [ "$$(tail -n 1 "$(BENCH_DIR)/$$name.log")" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
+		if [ "$$(grep -v '^- ' "$(BENCH_DIR)/$$name.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$name.log"; then \
 			echo "pass  $$plusargs"; \
 		else \
 			echo "FAIL  $$plusargs"; failed=1; \

@@ -156,14 +156,18 @@ cycle with a grant, the pointer moves to the requester that follows the
 highest-priority requester granted. It stays where it is in a cycle without
 a grant.
 
-Fork reservation. When the requester at the pointer asks for two or more
-ports on the forward channel and is not eligible because some branch lacks
-credit, the block records a reservation for it, if no reservation is held.
-While it is held, no other requester is granted on the forward channel of
-the reserved ports. The reservation is released in the cycle that its
-requester is granted, or when that requester stops asking (a reset). One
-reservation is held at most. Without it, two streams that take the branches'
-credits in alternate cycles can starve a fork for ever.
+Fork reservation. When no reservation is held, the first requester in
+round-robin order that asks for two or more ports on the forward channel and
+lacks a credit on one of them records a reservation. While it is held, no
+other requester is granted on the forward channel of the reserved ports. The
+reservation is released in the cycle that its requester is granted, when
+that requester stops asking (a reset), or after 16 cycles. After a release by
+time-out no reservation is taken for 16 cycles. One reservation is held at
+most. Without it, two streams that take the branches' credits in alternate
+cycles can starve a fork for ever. The time-out is needed because forks in
+neighboring blocks can reserve ports that each other's flits wait for. A
+branch whose credits return less often than once in 16 cycles can still
+delay a fork without bound.
 
 A flit that route computation drops or consumes is still written to its
 buffer, with an empty route. When it reaches the head it is granted without

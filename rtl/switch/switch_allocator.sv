@@ -30,12 +30,16 @@ module switch_allocator #(
   logic                                   reservation_valid;
   logic [REQUESTERS-1:0]                  reservation_holder;
   logic [PORTS-1:0]                       reservation_mask;
+  logic [3:0]                             reservation_age;
+  logic [3:0]                             reservation_holdoff;
 
   logic [REQUESTERS-1:0]                  branches_ready;
   logic [REQUESTERS-1:0]                  reserved_away;
   logic [REQUESTERS-1:0]                  eligible;
   logic [REQUESTERS-1:0]                  top;
   logic [REQUESTERS-1:0]                  multicast;
+  logic [REQUESTERS-1:0]                  stalled_fork;
+  logic [REQUESTERS-1:0]                  first_stalled_fork;
 
   // credit check per branch
   always_comb begin
@@ -157,18 +161,45 @@ module switch_allocator #(
     end
   end
 
+  // the first stalled fork in round-robin order reserves, wherever the pointer
+  // stands, because the pointer can keep landing on idle requesters
+  assign stalled_fork = request_valid & ~request_channel & multicast & ~branches_ready;
+
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      first_stalled_fork[r] = stalled_fork[r];
+      for (int s = 0; s < REQUESTERS; s++) begin
+        if (s != r && stalled_fork[s] && priority_over[s][r]) begin
+          first_stalled_fork[r] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // a reservation lasts 16 cycles at most and is then barred for 16, because
+  // forks that hold each other's branches across blocks would otherwise wait
+  // on one another for ever
   always_ff @(posedge clock) begin
     if (reset) begin
       reservation_valid <= 1'b0;
       reservation_holder <= '0;
       reservation_mask <= '0;
+      reservation_age <= '0;
+      reservation_holdoff <= '0;
     end else if (reservation_valid) begin
+      reservation_age <= reservation_age + 1'b1;
       if (|(reservation_holder & (grant | ~request_valid))) begin
         reservation_valid <= 1'b0;
+      end else if (&reservation_age) begin
+        reservation_valid <= 1'b0;
+        reservation_holdoff <= '1;
       end
+    end else if (|reservation_holdoff) begin
+      reservation_holdoff <= reservation_holdoff - 1'b1;
     end else begin
+      reservation_age <= '0;
       for (int r = 0; r < REQUESTERS; r++) begin
-        if (pointer[r] && request_valid[r] && !request_channel[r] && multicast[r] && !eligible[r]) begin
+        if (first_stalled_fork[r]) begin
           reservation_valid <= 1'b1;
           reservation_holder <= REQUESTERS'(1) << r;
           reservation_mask <= request_mask[r];
