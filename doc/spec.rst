@@ -305,6 +305,8 @@ in RC and offers sums to the allocator. TAG is its parameter TAG_WIDTH.
 signal          width  dir   meaning
 =============== ====== ===== ==============================================
 join_valid      1      in    a join is presented
+join_hint       1      in    high at least whenever join_valid is, and early
+                             enough to open the operand and tag clock gates
 join_ready      1      out   a join may be taken, driven by a register
 operand_a/b/c   128    in    operands a, b and c, word k in bits 32k+31:32k
 join_tag        TAG    in    returned unchanged with the sum
@@ -524,13 +526,15 @@ bridge as sender, and the ``egress_*`` signals carry flits out of the core
 with the bridge as receiver. ``ingress_up`` is high while the bridge can carry
 traffic. On the NoC side it is the AXI4-Stream port of the interface
 description (NoC port) on noc_clk. Every output comes from a register of its
-own clock, and every core-side input is registered before use.
+own clock. Every input is registered before use, except noc_tx_tready, which
+decides at once whether the egress beat registers load.
 
 ==================== ========= ================================================
 module               clock     function
 ==================== ========= ================================================
 noc_reset_handshake  both      reset synchronizers, flush, ``ingress_up``
-noc_beat_accept      noc_clk   ``noc_rx_tready`` and ingress FIFO writes
+noc_beat_accept      noc_clk   input registers, ``noc_rx_tready``, ingress
+                               FIFO writes
 noc_async_fifo       both      FIFO with Gray pointers and gated entry clocks
 noc_gray_pointer     one       binary and Gray pointer registers
 noc_beat_split       core_clk  beats into flits, ingress link sender
@@ -538,18 +542,20 @@ noc_flit_accept      core_clk  egress link receiver, bank choice, credits
 noc_beat_form        noc_clk   egress beats, ``noc_tx_*`` registers
 ==================== ========= ================================================
 
-The FIFO storage is the only state without a reset. An entry is read only
-after it has been written.
+The FIFO storage and the ingress beat register are the only state without a
+reset. An entry is read only after it has been written, and the beat register
+is written into the FIFO only after a beat was taken into it.
 
 Ingress
 ~~~~~~~
 
 A beat is accepted at a noc_clk edge where noc_rx_tvalid and noc_rx_tready
-are both high. A beat with no valid slot is dropped at the port. Any other
-beat is written into the ingress FIFO, which holds 8 beats of 292 bits (valid,
-vc, head and data of each slot). noc_rx_tready is a register. It is high while
-the port is open and the FIFO, as the NoC side sees it, still has a free entry
-after the write of the current cycle.
+are both high, and it is taken into the input registers at that edge. A beat
+with no valid slot is dropped there. Any other beat is written into the
+ingress FIFO at the next noc_clk edge. The FIFO holds 8 beats of 292 bits
+(valid, vc, head and data of each slot). noc_rx_tready is a register. It is
+high while the port is open and the FIFO, as the NoC side sees it, keeps a
+free entry after the writes of every beat taken so far and of one more beat.
 
 On the core side the oldest beat is moved into a beat register as soon as the
 previous beat has sent its last flit. Its valid slots leave on the ingress
@@ -695,3 +701,142 @@ u_reset_handshake.u_noc_reset_core (noc_rst_n to core_clk). The FIFO words
 cross without synchronizers. The ingress storage is read into the core-side
 beat register, and the egress storage into the ``noc_tx_*`` registers, only
 where the synchronized write pointer shows the entry as written.
+
+Protocol models
+---------------
+
+The credit protocol of a link and the reduction join are model-checked with
+Rumur in ``model/murphi``. ``make model`` runs the three checks below, and
+``make model-faults`` runs the rules that this specification replaced, each
+of which must fail. Both models advance in whole core clock cycles, hold every
+register that the protocol reads, and use the smallest sizes at which requests
+collide.
+
+Link model
+~~~~~~~~~~
+
+Two blocks share one link. Either block is reset at any cycle, independently
+of the other, and its ``up`` then stays low for at least three cycles. Outputs
+are registers and inputs are registered, so a flit, an ``up`` value and a
+credit each take one cycle between the blocks. D is 2, both channels are
+modeled, and the receiver's credit limits are written at any cycle with any
+value from 0 to D + 1. Flits carry a sequence number per channel. The model
+checks that:
+
+* no flit arrives without a credit, and no buffer overflows;
+* no flit sent before the receiver's reset is taken after it;
+* the flits of a channel are delivered in order and none is lost between
+  resets;
+* on a quiet link with both sides up, the sender's counter equals the
+  receiver's unused credits, and the credits outstanding equal min(limit, D),
+  or more only while credits granted under a higher limit are unused;
+* from every state, a link whose resets stop delivers every pending flit.
+
+Flits travel from block 0 to block 1 only, while credits flow both ways and
+both blocks are reset. The other direction shares only the resets and the
+``up`` wires with this one, and its flits would multiply the states without
+adding a case. Credit limits are written at block 1 only, for the same reason.
+
+Join model
+~~~~~~~~~~
+
+One block has the ports W, E and N, each with an RC register and a reduction
+buffer of depth 2, and a group table of two groups. Entries take one of five
+shapes: no branch, W, E and N, W and E, or all three. The join follows Join
+above: the candidates, one join per cycle with the lowest port first, the
+entry copy stored with each flit, dropped and joined flits written as empty
+entries, pass-through flits granted by the allocator, the busy rejection, the
+flush in the cycle after it passes RC, and the mixed_join count. The upstream
+blocks send only into free buffer space, and each flit carries the number of
+its reduction. The model checks that:
+
+* a join takes one flit from every expected branch of its entry, all of one
+  group, one entry version and one reduction, and the reductions of a group
+  join in order;
+* every waiting flit carries the current entry of its group, on a branch that
+  the entry expects;
+* two waiting heads of different groups, one of them on a branch that the
+  other's group expects, are counted as mixed_join;
+* an error is counted only after software broke a rule;
+* once traffic stops, every reduction completes, without a flush when
+  software kept the rules and with flushes of busy groups when it did not.
+
+Software breaks a rule when it sends a group on a branch that another group in
+flight expects, sends a reduction flit on a branch that its group does not
+expect, or writes or flushes a group in flight. After such a write or flush
+the data and order checks of that group are suspended until no flit of it is
+left.
+
+The traffic check starts from every pair of shapes, keeps the table, and sends
+on all three ports in every cycle, up to two reductions ahead on each branch.
+The configuration check adds one write and one flush at any cycle, with one
+new flit per cycle and one reduction ahead. The model leaves out the fork
+mask, the parent port and root flag, the lanes and their back-pressure, the
+allocation of sums, the south port and the credits of the input links.
+
+Results
+~~~~~~~
+
+============= ========== ====== ======
+check         states     time   result
+============= ========== ====== ======
+link          54,357     11 s   pass
+join-traffic  379,072    12 s   pass
+join-config   5,077,927  149 s  pass
+============= ========== ====== ======
+
+Times are for four threads. Each replaced rule below fails its check.
+
+============================ =============================================== ==================================
+variant                      replaced rule                                   failing check
+============================ =============================================== ==================================
+link-grant-while-down        credits granted while the sender is down        credit balance on a quiet link
+link-receiver-keeps-credits  granted credits kept when the sender goes down  credit balance on a quiet link
+link-sender-keeps-credits    counter kept when the receiver goes down        sender credits above D
+link-limit-into-count        a new limit loaded into the grant count         flit without a credit
+link-limit-unchecked         limits outside 1 to D accepted                  credit without a buffer entry
+link-short-reset             ``up`` low for two cycles                       flit from before the reset taken
+join-held-write              a write to a busy entry held in RC              deadlock
+join-no-drop                 flits from unexpected branches kept             waiting flit on an unexpected branch
+join-busy-heads              busy taken from the buffer heads only           waiting flit with an old entry
+join-busy-no-route           busy without the flits in RC                    waiting flit with an old entry
+join-mixed-count             mixed_join counted only as a flit reaches       mixed heads not counted
+                             its head
+============================ =============================================== ==================================
+
+Rules settled by the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``up`` must stay low for at least three core cycles each time it falls. With
+two, a sender that still sees the receiver up in the first cycle of its reset
+sends a flit with an old credit, and the receiver takes it in the first cycle
+after the reset. In the same way a credit granted in the last cycle before the
+receiver sees the sender's ``up`` fall reaches a sender whose reset has
+already ended, and is counted although the receiver has cleared it. The
+minimum reset lengths cover this for the blocks of the row, and every neighbor
+must meet it as well.
+
+The busy state covers every waiting flit of the group, in any position of a
+reduction buffer, and every flit of the group in RC. With busy taken from the
+heads only, a write is accepted while a flit of the group waits behind a
+pass-through flit, and that flit later waits at the head with an entry that no
+longer expects its branch. Without the flits in RC, a write in the cycle that
+a flit of the group is in RC has the same outcome.
+
+The mixed_join condition is evaluated for every waiting head in every cycle.
+Counted only in the cycle that a flit reaches its head, a group-0 head on N
+that waits for E goes uncounted when a group-1 flit later reaches the head on
+E, because group 1 does not expect N.
+
+A join that can fire in the cycle in which a flush drops the heads of its
+group fires, and the flush drops only the heads that remain.
+
+A flush leaves the flits of the group that are in RC, behind other heads or
+still on their way. Those flits pair with later flits of the group, so after a
+flush software stops every sender of the group and flushes again until the
+busy bit reads 0 before it starts the group again.
+
+A write to an entry that is not busy is accepted while a reduction of the
+group is still on its way to the block. That reduction then joins on the new
+branches and its sum is undefined, so software writes an entry only while its
+group is idle.

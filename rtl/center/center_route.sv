@@ -4,9 +4,9 @@ module center_route (
   output logic [2:0]  column_mask,
   output logic [2:0]  noc_mask,
   output logic [2:0]  center_side,
-  output logic [2:0]  existing_ports,
   output logic        config_here,
   output logic        config_reachable,
+  output logic        target_all,
   output logic [2:0]  config_pass
 );
 
@@ -31,14 +31,14 @@ module center_route (
 
   assign noc_mask = 3'b100;
   assign center_side = 3'b100;
-  assign existing_ports = 3'b111;
 
   // configuration targets
   assign target = head[13:10];
+  assign target_all = target == TARGET_ALL;
   assign config_here = target == TARGET_CENTER;
-  assign config_reachable = (target <= TARGET_CENTER) | (target == TARGET_ALL);
-  assign config_pass[PORT_WEST] = (target < 4'd4) | (target == TARGET_ALL);
-  assign config_pass[PORT_EAST] = ((target >= 4'd4) && (target < TARGET_CENTER)) | (target == TARGET_ALL);
+  assign config_reachable = (target <= TARGET_CENTER) | target_all;
+  assign config_pass[PORT_WEST] = (target < 4'd4) | target_all;
+  assign config_pass[PORT_EAST] = ((target >= 4'd4) && (target < TARGET_CENTER)) | target_all;
   assign config_pass[PORT_NOC] = 1'b0;
 
 endmodule

@@ -3,6 +3,7 @@ module noc_beat_form
 (
   input  logic                  noc_clk,
   input  logic                  reset,
+  input  logic                  scan_en,
   input  logic                  clear,
   input  logic                  open,
 
@@ -50,20 +51,62 @@ module noc_beat_form
   always_ff @(posedge noc_clk) begin
     if (reset) begin
       noc_tx_tvalid <= 1'b0;
-      noc_tx_tdata <= '0;
-      noc_tx_tuser <= '0;
     end else if (load) begin
       noc_tx_tvalid <= 1'b1;
-      noc_tx_tdata[127:0] <= first_flit[DATA_WIDTH-1:0];
-      noc_tx_tuser[17:0] <= {1'b1, first_flit[FLIT_WIDTH-1:DATA_WIDTH]};
-      noc_tx_tuser[35] <= pair;
-      if (pair) begin
-        noc_tx_tdata[255:128] <= second_flit[DATA_WIDTH-1:0];
-        noc_tx_tuser[34:18] <= second_flit[FLIT_WIDTH-1:DATA_WIDTH];
-      end
     end else if (noc_tx_tready) begin
       noc_tx_tvalid <= 1'b0;
     end
   end
+
+  // beat registers
+  // load follows noc_tx_tready at the pin, so it opens the two slot gates
+  // rather than a hold mux on each of the 292 bits
+  logic first_clock;
+  logic second_clock;
+
+  clock_gate u_first_gate (
+    .clock(noc_clk),
+    .enable(reset | load),
+    .test_enable(scan_en),
+    .gated_clock(first_clock)
+  );
+
+  clock_gate u_second_gate (
+    .clock(noc_clk),
+    .enable(reset | (load & pair)),
+    .test_enable(scan_en),
+    .gated_clock(second_clock)
+  );
+
+  logic [DATA_WIDTH-1:0]   first_data;
+  logic [17:0]             first_user;
+  logic                    second_valid;
+  logic [DATA_WIDTH-1:0]   second_data;
+  logic [HEAD_WIDTH:0]     second_user;
+
+  always_ff @(posedge first_clock) begin
+    if (reset) begin
+      first_data <= '0;
+      first_user <= '0;
+      second_valid <= 1'b0;
+    end else begin
+      first_data <= first_flit[DATA_WIDTH-1:0];
+      first_user <= {1'b1, first_flit[FLIT_WIDTH-1:DATA_WIDTH]};
+      second_valid <= pair;
+    end
+  end
+
+  always_ff @(posedge second_clock) begin
+    if (reset) begin
+      second_data <= '0;
+      second_user <= '0;
+    end else begin
+      second_data <= second_flit[DATA_WIDTH-1:0];
+      second_user <= second_flit[FLIT_WIDTH-1:DATA_WIDTH];
+    end
+  end
+
+  assign noc_tx_tdata = {second_data, first_data};
+  assign noc_tx_tuser = {second_valid, second_user, first_user};
 
 endmodule

@@ -82,21 +82,22 @@ module noc_bridge
   assign ingress_up = core_up;
 
   // ingress
-  assign ingress_beat = {noc_rx_tuser[35:18], noc_rx_tdata[255:128], noc_rx_tuser[17:0], noc_rx_tdata[127:0]};
-
   noc_beat_accept #(
-    .ADDRESS_WIDTH(INGRESS_ADDRESS_WIDTH)
+    .ADDRESS_WIDTH(INGRESS_ADDRESS_WIDTH),
+    .WIDTH(BEAT_WIDTH)
   ) u_beat_accept (
     .noc_clk(noc_clk),
     .clear(noc_clear),
     .open(noc_open),
+    .scan_en(scan_en),
     .noc_rx_tvalid(noc_rx_tvalid),
     .noc_rx_tready(noc_rx_tready),
-    .slot_valid_first(noc_rx_tuser[17]),
-    .slot_valid_second(noc_rx_tuser[35]),
+    .noc_rx_tdata(noc_rx_tdata),
+    .noc_rx_tuser(noc_rx_tuser),
     .write_pointer(ingress_write_pointer),
     .write_read_gray(ingress_write_read_gray),
-    .write_enable(ingress_write)
+    .write_enable(ingress_write),
+    .write_data(ingress_beat)
   );
 
   noc_async_fifo #(
@@ -194,6 +195,7 @@ module noc_bridge
   noc_beat_form u_beat_form (
     .noc_clk(noc_clk),
     .reset(noc_reset),
+    .scan_en(scan_en),
     .clear(noc_clear),
     .open(noc_open),
     .flit_even(flit_even),

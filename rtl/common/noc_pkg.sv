@@ -6,8 +6,7 @@ package noc_pkg;
   localparam int DEPTH = 8;
   localparam int GROUPS = 64;
 
-  // routing modes
-  localparam logic [1:0] MODE_MASK = 2'b00;
+  // routing modes, column mask otherwise
   localparam logic [1:0] MODE_RANGE = 2'b01;
   localparam logic [1:0] MODE_GROUP = 2'b10;
   localparam logic [1:0] MODE_CONFIG = 2'b11;
@@ -46,6 +45,5 @@ package noc_pkg;
   localparam int ERRORS = 6;
 
   localparam logic [31:0] FP32_NEGATIVE_ZERO = 32'h8000_0000;
-  localparam logic [31:0] FP32_CANONICAL_NAN = 32'h7FC0_0000;
 
 endpackage

@@ -6,6 +6,7 @@ module reduction_unit #(
   input  logic                 reset,
   input  logic                 scan_en,
   input  logic                 join_valid,
+  input  logic                 join_hint,
   output logic                 join_ready,
   input  logic [127:0]         operand_a,
   input  logic [127:0]         operand_b,
@@ -20,10 +21,21 @@ module reduction_unit #(
   localparam int SLOTS = 8;
 
   logic accept;
+  logic load;
   logic leave;
 
+  // join_valid settles late in the cycle, so the operand and tag gates open
+  // on the early hint instead. while join_ready is high the row and slot that
+  // they load are free, so a load without a join is harmless.
   assign accept = join_valid & join_ready;
+  assign load = join_hint & join_ready;
   assign leave = sum_valid & sum_ready;
+
+  always_ff @(posedge clock) begin
+    if (!reset) begin
+      assert (!(join_valid && !join_hint));
+    end
+  end
 
   // operands into the lanes
   logic [LANES-1:0]       lane_in_valid;
@@ -42,7 +54,7 @@ module reduction_unit #(
 
     clock_gate u_gate (
       .clock(clock),
-      .enable(accept),
+      .enable(load),
       .test_enable(scan_en),
       .gated_clock(operand_clock)
     );
@@ -75,6 +87,7 @@ module reduction_unit #(
       .reset(reset),
       .scan_en(scan_en),
       .push(accept),
+      .load(load),
       .push_a(operand_a),
       .push_b(operand_b),
       .push_c(operand_c),
@@ -161,7 +174,7 @@ module reduction_unit #(
 
     clock_gate u_tag_gate (
       .clock(clock),
-      .enable(accept & (allocate_pointer == 3'(slot))),
+      .enable(load & (allocate_pointer == 3'(slot))),
       .test_enable(scan_en),
       .gated_clock(tag_clock)
     );

@@ -5,6 +5,7 @@ module reduction_word_queue #(
   input  logic                   reset,
   input  logic                   scan_en,
   input  logic                   push,
+  input  logic                   load,
   input  logic [127:0]           push_a,
   input  logic [127:0]           push_b,
   input  logic [127:0]           push_c,
@@ -32,7 +33,7 @@ module reduction_word_queue #(
 
     clock_gate u_gate (
       .clock(clock),
-      .enable(push & (write_row == 1'(row))),
+      .enable(load & (write_row == 1'(row))),
       .test_enable(scan_en),
       .gated_clock(row_clock)
     );
@@ -118,6 +119,7 @@ module reduction_word_queue #(
   end
 
   // lane operand registers
+  // a lane that gets no word loads a stale one, which its invalid input hides
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        lane_clock;
     logic [31:0] held_a;
@@ -126,7 +128,7 @@ module reduction_word_queue #(
 
     clock_gate u_gate (
       .clock(clock),
-      .enable(next_valid[lane]),
+      .enable(load | (4'(lane) < count)),
       .test_enable(scan_en),
       .gated_clock(lane_clock)
     );

@@ -18,7 +18,6 @@ module config_registers #(
   output logic                               reply_valid,
   output logic [31:0]                        reply_value,
 
-  output logic                               table_select,
   output logic                               table_write,
   output logic [5:0]                         table_group,
   output logic [2*PORTS+2:0]                 table_entry,
@@ -58,6 +57,7 @@ module config_registers #(
   logic [ERRORS-1:0]              error_clear;
   logic [31:0]                    read_value;
   logic                           reject;
+  logic                           table_select;
 
   // decode
   assign address = access_head[8:0];
@@ -115,7 +115,11 @@ module config_registers #(
     end else if (is_limit) begin
       read_value[3:0] = credit_limit[limit_port][limit_channel];
     end else if (is_error) begin
-      read_value[15:0] = error_count[error_index];
+      for (int k = 0; k < ERRORS; k++) begin
+        if (32'(error_index) == k) begin
+          read_value[15:0] = error_count[k];
+        end
+      end
     end else if (is_identity) begin
       read_value[3:0] = identity_column;
       read_value[7:4] = 4'(LANES);

@@ -7,7 +7,6 @@ module group_table #(
   input  logic                                  reset,
   input  logic                                  scan_en,
 
-  input  logic                                  write_select,
   input  logic                                  write_valid,
   input  logic [5:0]                            write_group,
   input  logic [ENTRY_WIDTH-1:0]                write_entry,
@@ -18,15 +17,15 @@ module group_table #(
 
   logic [GROUPS-1:0][ENTRY_WIDTH-1:0] entries;
 
-  // each entry loads through its own clock gate. the gate opens on the address
-  // alone, and a write that is rejected late in the cycle keeps the old value
-  // through the data path. the reset opens every gate.
+  // each entry loads through its own clock gate, which opens only for an
+  // accepted write. the late write_valid then reaches 64 gate enables rather
+  // than a hold mux on every stored bit. the reset opens every gate.
   for (genvar group = 0; group < GROUPS; group++) begin : g_entry
     logic entry_clock;
 
     clock_gate u_clock_gate (
       .clock(clock),
-      .enable(reset | (write_select & (write_group == group[5:0]))),
+      .enable(reset | (write_valid & (write_group == group[5:0]))),
       .test_enable(scan_en),
       .gated_clock(entry_clock)
     );
@@ -36,7 +35,7 @@ module group_table #(
     always_ff @(posedge entry_clock) begin
       if (reset) begin
         stored_entry <= '0;
-      end else if (write_valid) begin
+      end else begin
         stored_entry <= write_entry;
       end
     end

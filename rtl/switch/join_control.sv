@@ -14,6 +14,7 @@ module join_control #(
   input  logic [PORTS-1:0]                   buffer_empty,
   input  logic [PORTS-1:0]                   buffer_single,
   input  logic [PORTS-1:0]                   head_consumed,
+  input  logic [PORTS-1:0]                   arrival_valid,
   input  logic [PORTS-1:0]                   arrival_member,
   input  logic [PORTS-1:0][PORTS-1:0]        arrival_expected,
   input  logic [PORTS-1:0][PORTS-1:0]        arrival_result_mask,
@@ -30,6 +31,7 @@ module join_control #(
   output logic [PORTS-1:0]                   mixed_join,
 
   output logic                               join_valid,
+  output logic                               join_hint,
   input  logic                               join_ready,
   output logic [127:0]                       operand_a,
   output logic [127:0]                       operand_b,
@@ -107,6 +109,9 @@ module join_control #(
 
   assign fire = (|complete) & join_ready;
   assign join_valid = fire;
+
+  // every join needs a waiting head or a reduction flit in route computation
+  assign join_hint = |(waiting | arrival_valid);
 
   always_comb begin
     members = '0;
@@ -192,12 +197,12 @@ module join_control #(
     end
   end
 
-  // a new head that waits on a branch held by another group
+  // a waiting head whose expected branch holds a waiting head of another group
   always_comb begin
     for (int port = 0; port < PORTS; port++) begin
       mixed_join[port] = 1'b0;
       for (int branch = 0; branch < PORTS; branch++) begin
-        if (branch != port && head_new[port] && waiting[port] && head_expected[port][branch]
+        if (branch != port && waiting[port] && head_expected[port][branch]
             && waiting[branch] && head_group[branch] != head_group[port]) begin
           mixed_join[port] = 1'b1;
         end

@@ -1,24 +1,31 @@
 module route_compute #(
   parameter int PORTS = 4,
-  parameter int PORT = 0,
-  parameter bit CENTER = 1'b0
+  parameter int PORT = 0
 ) (
-  input  logic [2:0]             column,
-
   input  logic                   flit_valid,
   input  logic                   flit_vc,
-  input  logic [15:0]            flit_head,
+  input  logic [1:0]             mode,
+  input  logic                   config_read,
+
+  input  logic [PORTS-1:0]       column_mask,
+  input  logic [PORTS-1:0]       noc_mask,
+  input  logic [PORTS-1:0]       center_side,
+  input  logic [PORTS-1:0]       existing_ports,
+  input  logic                   config_here,
+  input  logic                   config_reachable,
+  input  logic                   target_all,
+  input  logic [PORTS-1:0]       config_pass,
 
   input  logic [PORTS-1:0]       entry_fork,
   input  logic [PORTS-1:0]       entry_expected,
   input  logic [1:0]             entry_parent,
   input  logic                   entry_root,
 
-  output logic                   forward_keep,
-  output logic [PORTS-1:0]       forward_mask,
-  output logic                   reduction_keep,
+  output logic [PORTS-1:0]       forward_route,
+  output logic [PORTS-1:0]       reply_route,
   output logic                   member,
   output logic [PORTS-1:0]       reduction_mask,
+  output logic [PORTS-1:0]       reduction_route,
   output logic [PORTS-1:0]       expected,
   output logic                   root,
 
@@ -34,91 +41,60 @@ module route_compute #(
 
   localparam logic [PORTS-1:0] ARRIVAL = PORTS'(1) << PORT;
 
-  logic [PORTS-1:0] column_mask;
-  logic [PORTS-1:0] noc_mask;
-  logic [PORTS-1:0] center_side;
-  logic [PORTS-1:0] existing_ports;
-  logic             config_here;
-  logic             config_reachable;
-  logic [PORTS-1:0] config_pass;
   logic [PORTS-1:0] parent_mask;
   logic [PORTS-1:0] fork_mask;
   logic [PORTS-1:0] pass_mask;
-  logic [1:0]       mode;
+  logic             group_mode;
+  logic             config_mode;
   logic             forward;
   logic             reduction;
   logic             configuration;
   logic             config_port;
-  logic             config_read;
-  logic             config_read_all;
+  logic             expects_none;
 
-  if (CENTER) begin : g_center
-    center_route u_center_route (
-      .head(flit_head),
-      .column_mask(column_mask),
-      .noc_mask(noc_mask),
-      .center_side(center_side),
-      .existing_ports(existing_ports),
-      .config_here(config_here),
-      .config_reachable(config_reachable),
-      .config_pass(config_pass)
-    );
-  end else begin : g_tile
-    tile_route u_tile_route (
-      .column(column),
-      .head(flit_head),
-      .column_mask(column_mask),
-      .noc_mask(noc_mask),
-      .center_side(center_side),
-      .existing_ports(existing_ports),
-      .config_here(config_here),
-      .config_reachable(config_reachable),
-      .config_pass(config_pass)
-    );
-  end
-
-  assign mode = flit_head[15:14];
+  assign group_mode = mode == MODE_GROUP;
+  assign config_mode = mode == MODE_CONFIG;
   assign forward = flit_valid & ~flit_vc;
   assign reduction = flit_valid & flit_vc;
-  assign configuration = forward & (mode == MODE_CONFIG);
+  assign configuration = forward & config_mode;
   assign config_port = center_side[PORT];
 
   // forward channel
-  assign fork_mask = (mode == MODE_GROUP) ? entry_fork : column_mask;
+  // the route is stored as computed, since an empty route already drops the
+  // flit; a read that is answered here takes reply_route instead
+  assign fork_mask = group_mode ? entry_fork : column_mask;
   assign pass_mask = config_pass & existing_ports;
-  assign config_read = flit_head[9];
-  assign config_read_all = config_read & (flit_head[13:10] == TARGET_ALL);
+  assign reply_route = noc_mask & existing_ports;
 
   always_comb begin
-    forward_mask = fork_mask & existing_ports & ~ARRIVAL;
-    if (mode == MODE_CONFIG) begin
-      forward_mask = (config_read && config_here) ? (noc_mask & existing_ports) : pass_mask;
+    forward_route = fork_mask & existing_ports & ~ARRIVAL;
+    if (config_mode) begin
+      forward_route = (config_port && !(config_read && (config_here || target_all))) ? pass_mask : '0;
     end
   end
 
-  assign config_access = configuration & config_port & (config_here | (flit_head[13:10] == TARGET_ALL));
+  assign config_access = configuration & config_port & (config_here | target_all);
   assign config_source = configuration & ~(config_port & config_reachable);
-  assign forward_keep = forward & (mode != MODE_CONFIG) & (forward_mask != '0)
-                      | configuration & config_port & config_reachable & ~config_read_all & ~(config_read & config_here) & (pass_mask != '0);
 
   // reduction channel
+  assign expects_none = entry_expected == '0;
   assign parent_mask = (PORTS'(1) << entry_parent) & existing_ports;
-  assign not_group = reduction & (mode != MODE_GROUP);
-  assign member = reduction & (mode == MODE_GROUP) & (entry_expected != '0) & entry_expected[PORT];
-  assign unexpected_branch = reduction & (mode == MODE_GROUP) & (entry_expected != '0) & ~entry_expected[PORT];
+  assign not_group = reduction & ~group_mode;
+  assign member = reduction & group_mode & entry_expected[PORT];
+  assign unexpected_branch = reduction & group_mode & ~expects_none & ~entry_expected[PORT];
   assign expected = entry_expected;
   assign root = entry_root;
 
   always_comb begin
     reduction_mask = parent_mask & ~ARRIVAL;
-    if (entry_expected != '0) begin
+    if (!expects_none) begin
       reduction_mask = entry_root ? (entry_fork & existing_ports) : parent_mask;
     end
   end
 
-  assign reduction_keep = reduction & (mode == MODE_GROUP) & ((entry_expected != '0) ? entry_expected[PORT] : (reduction_mask != '0));
+  assign reduction_route = (group_mode && (expects_none || entry_expected[PORT])) ? reduction_mask : '0;
 
-  assign empty_mask = forward & (mode != MODE_CONFIG) & (forward_mask == '0)
-                    | reduction & (mode == MODE_GROUP) & (entry_expected == '0) & (reduction_mask == '0);
+  assign empty_mask = forward & ~config_mode & (forward_route == '0)
+                    | reduction & group_mode & expects_none & (reduction_mask == '0);
 
 endmodule

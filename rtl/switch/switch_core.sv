@@ -52,16 +52,23 @@ module switch_core #(
 
   logic [PORTS-1:0][5:0]                  read_group;
   logic [PORTS-1:0][ENTRY_WIDTH-1:0]      read_entry;
-  logic                                   table_select;
   logic                                   table_write;
   logic [5:0]                             table_group;
   logic [ENTRY_WIDTH-1:0]                 table_entry;
 
-  logic [PORTS-1:0]                       forward_keep;
-  logic [PORTS-1:0][PORTS-1:0]            forward_mask;
-  logic [PORTS-1:0]                       reduction_keep;
+  logic [PORTS-1:0][PORTS-1:0]            column_mask;
+  logic [PORTS-1:0][PORTS-1:0]            noc_mask;
+  logic [PORTS-1:0][PORTS-1:0]            center_side;
+  logic [PORTS-1:0]                       existing_ports;
+  logic [PORTS-1:0]                       config_here;
+  logic [PORTS-1:0]                       config_reachable;
+  logic [PORTS-1:0]                       target_all;
+  logic [PORTS-1:0][PORTS-1:0]            config_pass;
+  logic [PORTS-1:0][PORTS-1:0]            forward_route;
+  logic [PORTS-1:0][PORTS-1:0]            reply_route;
   logic [PORTS-1:0]                       member;
   logic [PORTS-1:0][PORTS-1:0]            reduction_mask;
+  logic [PORTS-1:0][PORTS-1:0]            reduction_route;
   logic [PORTS-1:0][PORTS-1:0]            expected;
   logic [PORTS-1:0]                       root;
   logic [PORTS-1:0]                       config_access;
@@ -120,7 +127,10 @@ module switch_core #(
   logic [PORTS-1:0]                       arrival_taken;
   logic                                   result_empty;
   logic [PORTS-1:0]                       mixed_join;
+  logic [PORTS-1:0]                       mixed_counted;
+  logic [PORTS-1:0]                       mixed_event;
   logic                                   join_valid;
+  logic                                   join_hint;
   logic                                   join_ready;
   logic [127:0]                           operand_a;
   logic [127:0]                           operand_b;
@@ -184,7 +194,6 @@ module switch_core #(
     .clock(clock),
     .reset(reset),
     .scan_en(scan_en),
-    .write_select(table_select),
     .write_valid(table_write),
     .write_group(table_group),
     .write_entry(table_entry),
@@ -193,25 +202,85 @@ module switch_core #(
   );
 
   // route computation
+  if (CENTER) begin : g_center_route
+    assign existing_ports = '1;
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      center_route u_center_route (
+        .head(flit_head[port]),
+        .column_mask(column_mask[port]),
+        .noc_mask(noc_mask[port]),
+        .center_side(center_side[port]),
+        .config_here(config_here[port]),
+        .config_reachable(config_reachable[port]),
+        .target_all(target_all[port]),
+        .config_pass(config_pass[port])
+      );
+    end
+  end else begin : g_tile_route
+    logic [7:0] below_columns;
+    logic [7:0] above_columns;
+    logic [7:0] own_column;
+    logic [7:0] farther_targets;
+    logic       west_half;
+
+    // per-column constants, loaded in every cycle from the registered strap
+    always_ff @(posedge clock) begin
+      for (int c = 0; c < 8; c++) begin
+        below_columns[c] <= 3'(c) < column;
+        above_columns[c] <= 3'(c) > column;
+        own_column[c] <= 3'(c) == column;
+        farther_targets[c] <= column[2] ? (3'(c) > column) : (3'(c) < column);
+      end
+      west_half <= ~column[2];
+      existing_ports <= {2'b11, column != 3'd7, column != 3'd0};
+    end
+
+    for (genvar port = 0; port < PORTS; port++) begin : g_port
+      tile_route u_tile_route (
+        .below_columns(below_columns),
+        .above_columns(above_columns),
+        .own_column(own_column),
+        .farther_targets(farther_targets),
+        .west_half(west_half),
+        .head(flit_head[port]),
+        .column_mask(column_mask[port]),
+        .noc_mask(noc_mask[port]),
+        .center_side(center_side[port]),
+        .config_here(config_here[port]),
+        .config_reachable(config_reachable[port]),
+        .target_all(target_all[port]),
+        .config_pass(config_pass[port])
+      );
+    end
+  end
+
   for (genvar port = 0; port < PORTS; port++) begin : g_route
     route_compute #(
       .PORTS(PORTS),
-      .PORT(port),
-      .CENTER(CENTER)
+      .PORT(port)
     ) u_route_compute (
-      .column(column),
       .flit_valid(flit_valid[port]),
       .flit_vc(flit_vc[port]),
-      .flit_head(flit_head[port]),
+      .mode(flit_head[port][15:14]),
+      .config_read(flit_head[port][9]),
+      .column_mask(column_mask[port]),
+      .noc_mask(noc_mask[port]),
+      .center_side(center_side[port]),
+      .existing_ports(existing_ports),
+      .config_here(config_here[port]),
+      .config_reachable(config_reachable[port]),
+      .target_all(target_all[port]),
+      .config_pass(config_pass[port]),
       .entry_fork(read_entry[port][PORTS-1:0]),
       .entry_expected(read_entry[port][PORTS +: PORTS]),
       .entry_parent(read_entry[port][2*PORTS +: 2]),
       .entry_root(read_entry[port][2*PORTS+2]),
-      .forward_keep(forward_keep[port]),
-      .forward_mask(forward_mask[port]),
-      .reduction_keep(reduction_keep[port]),
+      .forward_route(forward_route[port]),
+      .reply_route(reply_route[port]),
       .member(member[port]),
       .reduction_mask(reduction_mask[port]),
+      .reduction_route(reduction_route[port]),
       .expected(expected[port]),
       .root(root[port]),
       .config_access(config_access[port]),
@@ -223,14 +292,15 @@ module switch_core #(
   end
 
   // configuration access from the port that faces the center
+  // only that port can carry an access, so its flit is taken whether or not
+  // there is one, and the decode behind it does not wait for the route
   always_comb begin
-    access = 1'b0;
+    access = |config_access;
     access_head = '0;
     access_data = '0;
     access_entry = '0;
     for (int port = 0; port < PORTS; port++) begin
-      if (config_access[port]) begin
-        access = 1'b1;
+      if (center_side[port][port]) begin
         access_head = access_head | flit_head[port];
         access_data = access_data | flit_data[port];
         access_entry = access_entry | read_entry[port];
@@ -271,7 +341,6 @@ module switch_core #(
     .group_busy(group_busy),
     .reply_valid(reply_valid),
     .reply_value(reply_value),
-    .table_select(table_select),
     .table_write(table_write),
     .table_group(table_group),
     .table_entry(table_entry),
@@ -291,7 +360,7 @@ module switch_core #(
       error_events[ERROR_UNEXPECTED_BRANCH] = error_events[ERROR_UNEXPECTED_BRANCH] + 3'(unexpected_branch[port]);
       error_events[ERROR_NOT_GROUP] = error_events[ERROR_NOT_GROUP] + 3'(not_group[port]);
       error_events[ERROR_CONFIG_SOURCE] = error_events[ERROR_CONFIG_SOURCE] + 3'(config_source[port]);
-      error_events[ERROR_MIXED_JOIN] = error_events[ERROR_MIXED_JOIN] + 3'(mixed_join[port]);
+      error_events[ERROR_MIXED_JOIN] = error_events[ERROR_MIXED_JOIN] + 3'(mixed_event[port]);
     end
     error_events[ERROR_EMPTY_MASK] = error_events[ERROR_EMPTY_MASK] + 3'(result_empty);
   end
@@ -307,7 +376,7 @@ module switch_core #(
     // a rejected read takes the reply format too, and its empty route drops it
     assign read_here = config_access[port] & flit_head[port][9];
     assign forward_buffer_write[port] = flit_valid[port] & (flit_vc[port] == CHANNEL_FORWARD);
-    assign forward_write_route[port] = (forward_keep[port] | (read_here & reply_valid)) ? forward_mask[port] : '0;
+    assign forward_write_route[port] = read_here ? (reply_valid ? reply_route[port] : '0) : forward_route[port];
     assign forward_write_head[port] = read_here ? REPLY_HEAD : flit_head[port];
     assign forward_write_data[port] = read_here ? reply_data : flit_data[port];
     assign forward_pop[port] = grant[2 * port];
@@ -342,7 +411,7 @@ module switch_core #(
     );
 
     assign reduction_buffer_write[port] = flit_valid[port] & (flit_vc[port] == CHANNEL_REDUCTION);
-    assign reduction_write_route[port] = {root[port], expected[port], member[port], reduction_keep[port] ? reduction_mask[port] : '0};
+    assign reduction_write_route[port] = {root[port], expected[port], member[port], reduction_route[port]};
     assign reduction_pop[port] = grant[2 * port + 1] | join_pop[port];
 
     flit_buffer #(
@@ -397,6 +466,7 @@ module switch_core #(
     .buffer_empty(reduction_empty),
     .buffer_single(reduction_single),
     .head_consumed(head_consumed),
+    .arrival_valid(reduction_buffer_write),
     .arrival_member(member),
     .arrival_expected(expected),
     .arrival_result_mask(arrival_result_mask),
@@ -410,6 +480,7 @@ module switch_core #(
     .result_empty(result_empty),
     .mixed_join(mixed_join),
     .join_valid(join_valid),
+    .join_hint(join_hint),
     .join_ready(join_ready),
     .operand_a(operand_a),
     .operand_b(operand_b),
@@ -433,6 +504,7 @@ module switch_core #(
     .reset(reset),
     .scan_en(scan_en),
     .join_valid(join_valid),
+    .join_hint(join_hint),
     .join_ready(join_ready),
     .operand_a(operand_a),
     .operand_b(operand_b),
@@ -443,6 +515,18 @@ module switch_core #(
     .sum_data(sum_data),
     .sum_tag(sum_tag)
   );
+
+  // each head is counted once, in the first cycle that it waits on a branch
+  // held by another group, which may come after it reached the head
+  assign mixed_event = mixed_join & (reduction_head_new | ~mixed_counted);
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      mixed_counted <= '0;
+    end else begin
+      mixed_counted <= (mixed_counted & ~reduction_head_new) | mixed_join;
+    end
+  end
 
   // allocation
   always_comb begin

@@ -65,6 +65,7 @@ module switch_tile #(
   localparam int PORTS = 4;
 
   logic                       reset;
+  logic [2:0]                 column;
   logic [PORTS-1:0]           rx_valid;
   logic [PORTS-1:0]           rx_vc;
   logic [PORTS-1:0]           rx_up;
@@ -86,6 +87,11 @@ module switch_tile #(
 
   // scan chains are stitched after placement
   assign scan_out = '0;
+
+  // column strap, registered once so that it leaves the route paths
+  always_ff @(posedge core_clk) begin
+    column <= col_id;
+  end
 
   // west port
   assign rx_valid[0] = west_rx_valid;
@@ -151,7 +157,7 @@ module switch_tile #(
     .clock(core_clk),
     .reset(reset),
     .scan_en(scan_en),
-    .column(col_id),
+    .column(column),
     .rx_valid(rx_valid),
     .rx_vc(rx_vc),
     .rx_up(rx_up),
