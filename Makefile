@@ -84,6 +84,9 @@ bench:
 model:
 	$(MAKE) -C model/murphi
 
+model-faults:
+	$(MAKE) -C model/murphi faults
+
 # layout, scan, views and sign-off
 -include flow/layout.mk
 
@@ -92,4 +95,4 @@ clean-synth:
 
 FORCE:
 
-.PHONY: synth synth-tile synth-center synth-row lint bench model clean-synth FORCE
+.PHONY: synth synth-tile synth-center synth-row lint bench model model-faults clean-synth FORCE
