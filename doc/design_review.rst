@@ -2,70 +2,134 @@ Design review
 =============
 
 The plan of the switch row was reviewed against its requirements before any
-design work, and a second set of cases was raised later against the plan. The
-tables below keep each finding, its failing case, its severity, the change
-made (or the reason for none) and the test or run that covers it. A test
-marked *planned* does not exist yet.
+design work, and a second set of cases was raised later. The tables keep each
+finding, its failing case, its severity, the change made (or the reason for
+none) and the test or run that covers it. Bench runs are the runs of the row
+testbench that the sign-off command runs; each case named below prints its
+name in the run's log.
 
 First review
 ------------
 
-===== =============================================== ======== ============================================= ===========================================
-id    failing case                                    severity fix                                           covered by
-===== =============================================== ======== ============================================= ===========================================
-R1    a memory tile leaves reset before the row and   high     an ``up`` wire each way; credits granted only link model; bench run reset (neighbor
-      grants credits that the row's zeroed counter             while the sender is up; both sides clear      resets before, after and during the row's)
-      drops; a reset alone leaves the neighbor's old           their credit state when the far side falls
-      credits, which overflow a buffer
-R2    LANES below 4 broke the 11-cycle reduction      high     join check moved into RC; pipeline is 10       bench run latency at the chosen LANES;
-      bound                                                    cycles at LANES 4 and 11 at 2 or 3            scratch builds at 2 and 3 (*planned*)
-R3    a center root with the NoC in its fork mask     high     flit-wide egress FIFO, beats formed on the     bench run sustained (center root, NoC in
-      ran at 68% through half-filled beats                     NoC side; port capacity stated                fork mask, reduce_rate_pct)
-R4    a synchronized core reset left noc_rx_tready    high     tready is a noc_clk register closed through a  bench runs reset and reset_length (each
-      high for two NoC cycles and discarded the                synchronizer; the bridge resets only after    reset at every NoC clock phase, AXI checker)
-      beats it took; egress withdrew tvalid                    tready is low; a presented beat is held
-R5    row port budgets taken from the clock port      high     row SDC references each port group to its     row timing at SS and FF; early run on the row
-      missed the block trees' insertion                        block's clock pin; port registers within
-                                                               60 ps of the block clock pin
-R6    about 5,400 row port buffers had no place and   high     1.62 um north and 4.59 um south margins fed   row electrical and IR runs (*planned*)
-      no power                                                 by the row's M7 straps
-R7    a credit limit written 8, 4, 8 left the link    medium   grants while outstanding is below the         link model; bench runs sustained and config
-      at 57%; a limit of 12 granted phantom credits            smaller of limit and D; writes outside 1..D
-                                                               rejected and counted
-R8    a table write while a flit of the group waits   medium   unexpected-branch flits dropped and counted;  join model; bench run config
-      at a branch that is no longer expected blocks            writes to a busy entry rejected; flush write;
-      that buffer                                              mixed joins counted
-R9    a fork toward a tied-off end link hangs the     medium   route logic never sends west from tile 0 or   bench run routing
-      west half                                                east from tile 7; empty masks counted
-R10   reduction partials ahead of operands from the   medium   per-channel core-side buffers after the        bench run noc (hang watchdog, outcome of
-      NoC deadlock a shared ingress FIFO                       ingress FIFO; ordering rule for the chip NoC  the stated rule)
-R11   a center clock branch matched by cells tracks   medium   the center's branch matches a tile's wire     flat row timing at SS and FF (*planned*)
-      the tiles badly across corners                           length and stages
-R12   the tile was sized before the scan swap         medium   tile sized from the area after the scan swap  floorplan check after the scan swap
-R13   IR-drop shares favour the wrong level           medium   row 1.9%, blocks 0.5% each                    early row IR run (*planned*)
-R14   the cells ceiling is twice the planned count    low      none: the ceiling bounds synthesis variance;  cell counts in the README
-                                                               counts are reported against the plan
-===== =============================================== ======== ============================================= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A memory tile leaves reset before the row and grants credits that the row's zeroed counter drops; a reset of one side alone leaves the other side's old credits, which overflow a buffer.
+     - high
+     - An up wire each way. Credits are granted only while the sender is up, and both sides clear their credit state when the far side's up falls. A neighbor keeps up low for at least three cycles.
+     - Link model (make model, faults link-grant-while-down, link-receiver-keeps-credits, link-sender-keeps-credits, link-short-reset). Bench run reset: each neighbor reset alone in mid-traffic, neighbors leaving reset before and after a row reset, with overflow assertions in every neighbor model.
+   * - R2
+     - At LANES below 4 the reduction took 12 cycles or more against a bound of 11.
+     - high
+     - The join check is in RC. The pipeline is 10 cycles at LANES 4 and 11 at LANES 2 or 3.
+     - Bench run latency at LANES = 2 (11 cycles). Scratch builds at LANES 3 and 4 gave 11 and 10. Not yet measured on the netlist.
+   * - R3
+     - An all-reduce rooted at the center with the NoC in its fork mask ran at 68% through half-filled beats.
+     - high
+     - A flit-wide egress FIFO with beats formed on the NoC side. Each channel has 16 credits, because 8 gave 76% on one channel.
+     - Bench run sustained: full-rate all-reduce rooted at the center with the NoC in its fork mask, full-rate stream from north0 into the NoC (reduce_rate_pct 100).
+   * - R4
+     - A synchronized core reset left noc_rx_tready high for two NoC cycles and discarded the beats it took, and egress withdrew tvalid.
+     - high
+     - tready is a noc_clk register closed through a synchronizer, and the bridge clears its state on both sides only after tready is low. A presented egress beat is held until accepted.
+     - Bench runs reset and reset_min: each reset at every NoC clock phase under backpressure, each reset in each cycle of a transfer between the clocks, with the AXI4-Stream checkers on both directions.
+   * - R5
+     - The row's port budgets were taken from the clock port and missed the blocks' tree insertion.
+     - high
+     - The row SDC references each port group to its block's clock pin. Port registers sit at most 60 ps from the block's clock pin.
+     - Early run on the row (signoff --early) in CI. Row timing at SS and FF on the block abstracts is not run yet.
+   * - R6
+     - About 5,400 row port buffers had no place and no power.
+     - high
+     - A 1.62 um north margin and a 4.59 um south margin, fed by the row's M7 straps.
+     - Row placement with the port buffers in the margins. The row's electrical and IR checks are not run yet.
+   * - R7
+     - A credit limit written 8, 4 and 8 left the link at 57%, and a limit of 12 granted credits with no storage.
+     - medium
+     - Grants while the credits outstanding are below the smaller of the limit and D. Writes outside 1 to D are rejected and counted.
+     - Link model (faults link-limit-into-count, link-limit-unchecked). Bench run sustained: credit limit of north2 written to 4 and back to 8 under load. Bench run config: credit limit at its bounds on north2, writes out of range and unlisted registers.
+   * - R8
+     - A table write while a flit of the group waits at a branch that is no longer expected blocks that buffer.
+     - medium
+     - Unexpected-branch flits are dropped and counted. A write to a busy entry is rejected. A flush write drops the group's waiting heads. Mixed joins are counted.
+     - Join model (faults join-held-write, join-no-drop, join-busy-heads, join-busy-no-route, join-mixed-count). Bench run config: rewrites of an entry in each cycle of a reduction in flight, malformed entries, two groups sharing a link.
+   * - R9
+     - A broadcast entry with fork mask W, E and N reaches tile 0, whose tied-off west link never grants, and the west half backs up.
+     - medium
+     - The route logic never sends west from tile 0 or east from tile 7, and an empty fork mask is counted.
+     - Bench run routing: group forwarding with forks toward the end links. Bench run config: a root with a tied-off parent.
+   * - R10
+     - Reduction partials from the NoC ahead of the operands that the engines need deadlock a shared ingress FIFO.
+     - medium
+     - Per-channel buffers behind the ingress FIFO, and a rule that the chip NoC sends no reduction flit ahead of forward flits it waits on. The outcome of breaking the rule is stated.
+     - Bench run noc: reduction flits from the NoC behind, and ahead of, the forward flits they wait on, with a hang watchdog.
+   * - R11
+     - A center clock branch matched by cells at SS ran twice as fast at FF as the tiles' branches, and links whose clocks split at the root missed hold.
+     - medium
+     - The center's branch gets the same wire length and buffer stages as a tile's. The unshared OCV is in the link hold budget.
+     - Flat row timing at SS and FF. Not run yet.
+   * - R12
+     - The tile was sized before the scan swap, which put placement at 78%.
+     - medium
+     - The tile is sized from the area after the scan swap and clock-gate insertion.
+     - Floorplan check (make check-floorplan) after the scan swap and at placement.
+   * - R13
+     - The IR-drop shares favoured the wrong level.
+     - medium
+     - Shares of 1.9% for the row and 0.5% for each block, set again at RTL freeze.
+     - Early IR run of the row. Not run yet.
+   * - R14
+     - The locked cells setting is twice each planned count.
+     - low
+     - None. The setting bounds synthesis variance and is no target.
+     - Cell counts against the plan in the README.
 
 Second review
 -------------
 
-===== =============================================== ======== ============================================= ===========================================
-id    failing case                                    severity fix                                           covered by
-===== =============================================== ======== ============================================= ===========================================
-S1    a group flit right behind a table write on the  high     writes are applied in RC, so every flit that  bench run config
-      same port is routed with the old entry                   passes RC after the write sees the new entry
-S2    a write held at a busy entry blocks the forward high     writes are never held: a write to a busy      join model; bench run config
-      channel and can hang the row                             entry is rejected and counted; a flush write
-                                                               drops the group's waiting flits
-S3    a fork starves while two unicast streams take   high     one fork reservation per block bars other     bench run review
-      its branches' credits in alternate cycles                requesters from its branches' forward credits
-S4    noc_rx_tready falls asynchronously into a       high     tready is driven from a noc_clk register;     bench run reset (tready checked against
-      running NoC                                              the bridge's internal reset waits until       noc_clk edges)
-                                                               tready has been low at an edge
-S5    the egress Gray pointer steps by two, so two    high     egress FIFO in even and odd banks, each       bridge checks of single-bit pointer steps
-      bits change at once                                      pointer moving by at most one per noc_clk
-S6    registers are readable but no read or reply     medium   a read flag in the header and a reply flit on bench run config
-      path exists                                              the forward channel toward the NoC, built
-                                                               in place of the read in its input buffer
-===== =============================================== ======== ============================================= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A group flit right behind a table write on the same port is routed with the old entry.
+     - high
+     - Writes are applied in RC, so every flit that passes RC after the write sees the new entry.
+     - Bench run config: table write followed by a flit on the same port. Passed on the first build.
+   * - S2
+     - A write held at a busy entry blocks the forward channel and can hang the row.
+     - high
+     - Writes are never held. A write to a busy entry is rejected and counted, and a flush write drops the group's waiting heads.
+     - Join model (fault join-held-write). Bench run config: write to a busy entry, flush and rewrite. Passed on the first build.
+   * - S3
+     - A fork starves while two unicast streams take its branches' credits in alternate cycles.
+     - high
+     - One fork reservation per block, for the first stalled fork in round-robin order, bounded at 16 cycles.
+     - Bench run noc: fork reservation against two unicast streams. Failed on the first build, which reserved only at the pointer, and passes since.
+   * - S4
+     - noc_rx_tready falls asynchronously into a running NoC.
+     - high
+     - tready is a noc_clk register, and the bridge's internal reset waits until tready has been low at an edge.
+     - Bench runs reset and reset_min, with the AXI4-Stream checker testing that tready changes only at noc_clk edges.
+   * - S5
+     - The egress FIFO's Gray read pointer steps by two, so two bits change at once.
+     - high
+     - The egress FIFO has even and odd banks, each pointer moving by at most one per clock.
+     - Bridge harness check that no Gray pointer changes more than one bit per clock (outside the repository's bench). No check in the row bench yet.
+   * - S6
+     - Registers are called readable, but no read request or reply path exists.
+     - medium
+     - A read flag in the configuration header, and a reply flit toward the NoC that takes the read's buffer entry, so the allocator needs no new requester.
+     - Bench run config: identity, read-back and reply format.

@@ -28,7 +28,10 @@ from a flip-flop and every input is registered before any logic. A neighbor
 (engine column or memory tile) follows the same rules as a block: it may send
 a flit on a channel only with a credit for it, it grants credits only while
 the block's ``up`` is high and only for free buffer space, and it clears its
-credit state when the block's ``up`` falls.
+credit state when the block's ``up`` falls. Each time a neighbor's ``up``
+falls it stays low for at least three core_clk cycles. A shorter drop lets a
+flit sent on an old credit, or a credit granted before the drop was seen,
+cross the drop (both cases are traces of the link model).
 
 Ports of switch_tile
 --------------------
@@ -187,7 +190,8 @@ theirs. The NoC port closes at a noc_clk edge, and an egress beat that is
 already presented stays presented until it is accepted.
 
 Reset of noc_rst_n alone. The NoC side of the bridge is reset and its FIFOs
-are emptied. The core side withholds credits toward the NoC port while the NoC
+are emptied. The chip NoC holds noc_rx_tvalid low while noc_rst_n is
+asserted. The core side withholds credits toward the NoC port while the NoC
 side is in reset, and flits for the NoC wait in the center's buffers.
 
 First access after a reset. In the first cycle after a reset ends a block may

@@ -571,11 +571,11 @@ Egress
 
 A flit on the egress link is taken into an input register only if
 ``egress_up`` is high in the same cycle, and it is written into the egress
-FIFO in the next cycle. The FIFO holds 16 flits in an even and an odd bank of
-8, each with its own Gray pointers. Flits go to the banks in turn, the first
+FIFO in the next cycle. The FIFO holds 32 flits in an even and an odd bank of
+16, each with its own Gray pointers. Flits go to the banks in turn, the first
 after a flush to the even bank. Each bank's write pointer then moves at most
 once in two core_clk cycles and its read pointer at most once per noc_clk
-cycle. A single pointer over 16 entries would step by two when a beat takes
+cycle. A single pointer over 32 entries would step by two when a beat takes
 two flits, and a core_clk edge between the two bit changes could sample a
 wrong value.
 
@@ -587,12 +587,12 @@ and its other bits are left from an earlier beat. A loaded beat does not
 change until it is accepted.
 
 The bridge grants a credit for channel c, at most one per cycle, while
-``ingress_up`` and the registered ``egress_up`` are high and fewer than 8
+``ingress_up`` and the registered ``egress_up`` are high and fewer than 16
 credits of c are outstanding. Outstanding credits are the credits granted and
 not yet used plus the flits of c in the egress FIFO as the core side sees it.
 A flit stops counting in the cycle that the read pointer of its bank reaches
-the core side. Each channel thus holds at most 8 of the 16 entries, and
-because writes alternate, no bank holds more than 8. Credits not yet used are
+the core side. Each channel thus holds at most 16 of the 32 entries, and
+because writes alternate, no bank holds more than 16. Credits not yet used are
 forgotten when ``egress_up`` or ``ingress_up`` falls. The count of freed
 entries assumes that a bank's read pointer, as seen on the core side, moves at
 most once per core_clk cycle, which holds while noc_clk is not faster than
@@ -611,14 +611,15 @@ traffic                             rate
 NoC to core, beats of two flits     1 flit per core_clk cycle
 NoC to core, beats of one flit      1 beat per noc_clk cycle
 core to NoC, both channels          1 flit per core_clk cycle
-core to NoC, one channel            0.76 flit per core_clk cycle
+core to NoC, one channel            1 flit per core_clk cycle
 =================================== ==========================================
 
-A single channel is held back by its 8 credits. A credit comes back about 10.5
-core_clk cycles after it was granted, through the core's sender, the input
-register and FIFO write, the write pointer's crossing, the beat, and the read
-pointer's crossing back. Full rate on one channel needs about 11 credits for
-that channel, and so more than 16 entries in the egress FIFO.
+A credit comes back about 10.5 core_clk cycles after it was granted, through
+the core's sender, the input register and FIFO write, the write pointer's
+crossing, the beat, and the read pointer's crossing back. Full rate on one
+channel needs about 11 credits for that channel, so each channel has 16 and
+the center's credit counters for the NoC port count to 16. With 8 credits a
+channel the rate was 0.76 flit per core_clk cycle.
 
 Resets and flushes
 ~~~~~~~~~~~~~~~~~~
