@@ -1,0 +1,23 @@
+set signal_layers M2-M7
+set clock_layers M4-M7
+set block_top_layer M7
+
+set scan_chains {
+  core_clk {0 1 2 3}
+  noc_clk {4}
+}
+
+# south edge, west to east; both clock pins sit in the middle of the NoC pins
+set south_pins {
+  {core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+  {noc_rx_*}
+  {core_clk noc_clk}
+  {noc_tx_*}
+  {noc_rst_n scan_in[4] scan_out*}
+}
+set north_pins {}
+set south_pin_pitch 0.144
+
+# the bridge and the links meet in the middle of the south half, where the
+# horizontal layers overflowed at the common density
+set place_density 0.70

@@ -1,0 +1,28 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level.tcl
+
+load_stage place
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+source $::env(FLOW_DIR)/port_clock.tcl
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+estimate_parasitics -placement
+puts [format "before repair: wns %.1f ps, hold wns %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage clock
+report_clock_skew > $results/clock/skew.rpt
+report_clock_latency > $results/clock/latency.rpt
+save_stage clock

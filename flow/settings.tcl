@@ -1,0 +1,115 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set results $::env(RESULTS)
+set level $::env(LEVEL)
+set design $::env(DESIGN)
+set_thread_count $::env(THREADS)
+
+# libraries
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set site asap7sc7p5t
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+
+# floorplan
+set row_height 0.27
+set block_rows 297
+set block_utilization 0.68
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set channel_width 5.4
+set end_margin 2.7
+set south_margin 4.59
+set north_margin 1.62
+
+# each block width plus a channel is a multiple of this step, so every block
+# sits at the same phase of the row's sites and tracks
+set width_step 1.728
+
+# row tracks above M3, layer {x_offset x_pitch y_offset y_pitch}
+set row_tracks {
+  M4 {0.009 0.036 0.012 0.048}
+  M5 {0.012 0.048 0.012 0.048}
+  M6 {0.012 0.048 0.016 0.064}
+  M7 {0.016 0.064 0.016 0.064}
+  M8 {0.116 0.080 0.116 0.080}
+  M9 {0.116 0.080 0.116 0.080}
+}
+
+# scan
+set scan_swap {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+set scan_exclude {*stage_first*}
+set scan_columns 4
+
+# block power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
+set m5_edge_clearance 0.5
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 1.0}
+set m6_m7_cut_pitch {0.34 0.08}
+
+# row power grid
+set bump_first_column 12.5
+set bump_pitch 25.0
+set bump_feed_offsets {-6.0 0.0 6.0}
+set m7_channel_strap {width 0.544 spacing 0.352}
+set m7_margin_strap {width 0.544 spacing 0.352 pitch 10.8 offset 3.0}
+set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 8.0}
+set m8_south_margin_strap {width 1.0 spacing 0.5}
+set m8_north_margin_strap {width 0.5 spacing 0.3}
+set m9_strap_width 1.6
+set m8_m9_cut_pitch 0.114
+
+# pins
+set pin_edge_clearance 1.0
+
+# placement
+set place_density 0.74
+set derate_late 1.05
+set derate_early 0.95
+set max_fanout 24
+set output_max_transition 40
+set setup_margin 0.0
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set hold_margin 5.0
+
+# input registers stay on the tree, because an early input register breaks
+# hold on its short paths into the buffers
+set port_clock_pin core_clk
+set port_clock_ports {*_rx_* *_tx_* scan_out*}
+set port_clock_inputs 0
+set port_clock_outputs 1
+set port_clock_driver BUFx24_ASAP7_75t_L
+set port_clock_leaf BUFx12f_ASAP7_75t_L
+set port_clock_cluster 12
+
+# routing
+set layer_adjustment 0.25
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend filler_cells ${filler}_ASAP7_75t_$vt
+  }
+}
+
+# checks
+set placed_utilization_limit 0.76
+set slvt_limit 0.28

@@ -1,0 +1,17 @@
+set signal_layers M2-M6
+set clock_layers M4-M6
+set block_top_layer M6
+
+# chains by clock, scan_in and scan_out bits in order
+set scan_chains {
+  core_clk {0 1 2 3}
+}
+
+# south edge, west to east; the clock pin is in the middle
+set south_pins {
+  south_rx_*
+  {core_rst_n col_id* scan_en scan_in* core_clk scan_out*}
+  south_tx_*
+}
+set north_pins {north_rx_* north_tx_*}
+set south_pin_pitch 0
