@@ -35,6 +35,31 @@ pop 4, credit register 4, sender credit register 5, counter update 6). Seven
 credits cover the loop, so D = 8 keeps a link at one flit per cycle with one
 entry to spare.
 
+Size
+----
+
+The planned sizes were 38,000 cells for a tile, 30,000 for the center and
+under 1,000 of the row's own. LANES was chosen from the first synthesis of
+the tile at SS, as the value among 2, 3 and 4 whose count comes nearest the
+plan (44,629 cells at 2, 47,027 at 3 and 46,498 at 4). With LANES = 2 both
+partitions stay above their planned sizes, so the planned sizes are
+corrected here to the synthesized counts.
+
+========= ============== ================= =========== =====================
+level     planned        synthesized (SS)  registers   planned from now on
+========= ============== ================= =========== =====================
+tile      38,000         42,856            15,539      43,000
+center    30,000         48,338            20,868      48,000
+row       under 1,000    2 (ties)          0           under 1,000
+========= ============== ================= =========== =====================
+
+The register count explains most of the difference: the input buffers hold
+8 x 8 entries of about 160 bits in a tile, and the center's bridge holds
+7,000 bits of FIFO. At 68% utilization after the scan swap a tile is
+163.9 um wide and the center 200.2 um, so the row is 1,560 um long, about 18
+times its height, against about 14 in the requirements. The outline is not
+frozen yet.
+
 Links and flits
 ---------------
 

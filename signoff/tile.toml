@@ -55,3 +55,7 @@ against = "pin"
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper of the kit's clock-gate cell, which has no logic of its own to mutate"
