@@ -90,6 +90,38 @@ model-faults:
 # layout, scan, views and sign-off
 -include flow/layout.mk
 
+# continuous integration: the sign-off command's function checks at every
+# level, the flow at full size through detailed routing of the blocks and
+# placement of the row, the floorplan and scan checks, the stage gates and
+# the early sign-off run on each placed level
+SIGNOFF := signoff
+LEVELS := tile center row
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function-$*
+
+ci-function: $(addprefix ci-function-,$(LEVELS))
+
+ci-flow: synth
+	$(MAKE) -o $(TILE_NETLIST) -o $(CENTER_NETLIST) -o $(ROW_NETLIST) \
+		layout-tile-detail layout-center-detail layout-row-place check-floorplan
+	python3 flow/stage_gate.py tile place $(BUILD)/layout/tile/place/place.rpt
+	python3 flow/stage_gate.py tile detail $(BUILD)/layout/tile/detail/detail.rpt
+	python3 flow/stage_gate.py center place $(BUILD)/layout/center/place/place.rpt
+	python3 flow/stage_gate.py center detail $(BUILD)/layout/center/detail/detail.rpt
+	python3 flow/stage_gate.py row place $(BUILD)/layout/row/place/place.rpt
+
+ci-early-%:
+	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/layout/$*/place/layout.def --out $(BUILD)/signoff/ci-early-$*
+
+ci-early: $(addprefix ci-early-,$(LEVELS))
+
+ci: lint-synth ci-function ci-flow ci-early
+	@echo "ci passed"
+
+.PHONY: ci ci-function ci-flow ci-early
+
 clean-synth:
 	rm -rf $(BUILD)/synth
 

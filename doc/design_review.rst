@@ -127,7 +127,7 @@ Second review
      - The egress FIFO's Gray read pointer steps by two, so two bits change at once.
      - high
      - The egress FIFO has even and odd banks, each pointer moving by at most one per clock.
-     - Bridge harness check that no Gray pointer changes more than one bit per clock (outside the repository's bench). No check in the row bench yet.
+     - An assertion in every Gray pointer that an edge changes one bit at most, active in every bench run; it fired in the noc run on a copy whose pointer stepped by two.
    * - S6
      - Registers are called readable, but no read request or reply path exists.
      - medium

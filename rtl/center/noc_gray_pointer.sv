@@ -24,4 +24,11 @@ module noc_gray_pointer #(
     end
   end
 
+  // the far side samples the code at any time, so an edge may change one bit at most
+  always_ff @(posedge clock) begin
+    if (!clear && increment) begin
+      assert ($countones((binary_next ^ (binary_next >> 1)) ^ gray) == 1);
+    end
+  end
+
 endmodule
