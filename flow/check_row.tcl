@@ -64,6 +64,32 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {[llength $intruders] == 0}] keepouts "[llength $intruders] cells in a channel or over a block [lrange $intruders 0 3]"
 
+# rails against the blocks
+# A block's rows start with R0, which puts VSS on its bottom edge and VDD on
+# its top edge, so the margin rows against them must be MX. No row may reach
+# into a block's outline, where its rails would meet the obstruction.
+set wrong_rows {}
+set touching {}
+set block_boxes [lmap name $row_blocks {[$block findInst $name] getBBox}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {([$box yMax] == round($south_margin * $dbu) || [$box yMin] == round($top * $dbu))
+      && [$row getOrient] ne "MX"} {
+    lappend wrong_rows "[$row getName] ([$row getOrient])"
+  }
+  foreach block_box $block_boxes {
+    if {[$box xMax] >= [$block_box xMin] && [$box xMin] <= [$block_box xMax]
+        && [$box yMax] > [$block_box yMin] && [$box yMin] < [$block_box yMax]} {
+      lappend touching [$row getName]
+      break
+    }
+  }
+}
+verdict [expr {[llength $wrong_rows] == 0}] rails_at_block_edges \
+  "[llength $wrong_rows] margin rows against the blocks not MX [lrange $wrong_rows 0 3]"
+verdict [expr {[llength $touching] == 0}] rows_clear_of_blocks \
+  "[llength $touching] rows touching a block [lrange $touching 0 3]"
+
 # ports, their block pins and buffers
 set offside {}
 set shifted {}

@@ -128,3 +128,5 @@ check-floorplan-row: $(LAYOUT)/row/place/layout.odb
 	$(row_env) $(PNR) -exit flow/check_row.tcl 2>&1 | tee $(LAYOUT)/row/place/check.log | grep -E '^(pass|FAIL) '
 
 .PHONY: check-floorplan-row
+
+include flow/handoff.mk

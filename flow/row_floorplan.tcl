@@ -39,22 +39,29 @@ foreach name $row_blocks width $widths {
 
 # rows stay in the margins, and in the end margins for the ties of the end
 # links; the channels carry only the links and the M7 straps
+# The end margins' rows stop one site short of the blocks, whose obstruction
+# their rails would touch.
+# Every row is flipped against the default, so that the rails along the
+# blocks' edges carry the blocks' own nets (VSS at the bottom, VDD at the top).
 set block_bottom [expr {round($south_margin * $dbu)}]
 set block_top [expr {round(($die_height - $north_margin) * $dbu)}]
 set right_end [expr {round(($row_width - $end_margin) * $dbu)}]
 foreach row [$block getRows] {
   set y [lindex [$row getOrigin] 1]
-  if {$y < $block_bottom || $y >= $block_top} {
-    continue
-  }
-  set orient [$row getOrient]
+  set orient [expr {[$row getOrient] eq "R0" ? "MX" : "R0"}]
   set row_site [$row getSite]
   set row_name [$row getName]
   set site_width [$row_site getWidth]
-  set end_sites [expr {round($end_margin * $dbu / $site_width)}]
+  set sites [$row getSiteCount]
   odb::dbRow_destroy $row
+  if {$y < $block_bottom || $y >= $block_top} {
+    odb::dbRow_create $block $row_name $row_site 0 $y $orient HORIZONTAL $sites $site_width
+    continue
+  }
+  set end_sites [expr {round($end_margin * $dbu / $site_width) - 1}]
   odb::dbRow_create $block ${row_name}_west $row_site 0 $y $orient HORIZONTAL $end_sites $site_width
-  odb::dbRow_create $block ${row_name}_east $row_site $right_end $y $orient HORIZONTAL $end_sites $site_width
+  odb::dbRow_create $block ${row_name}_east $row_site [expr {$right_end + $site_width}] $y $orient \
+    HORIZONTAL $end_sites $site_width
 }
 
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 0 -halo_width_y 0

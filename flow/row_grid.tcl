@@ -21,6 +21,7 @@ add_pdn_stripe -grid row -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid row -layer M2 -width $rail_width -followpins
 
 # M7 in every channel and end margin, and at a pitch in the margins
+# Offsets give the center line of the first strap, as pdngen takes them.
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set channels {}
 set left 0.0
@@ -35,7 +36,7 @@ foreach channel $channels {
   set pair [expr {2 * [dict get $m7_channel_strap width] + [dict get $m7_channel_strap spacing]}]
   add_pdn_stripe -grid row -layer M7 -width [dict get $m7_channel_strap width] \
     -spacing [dict get $m7_channel_strap spacing] -number_of_straps 1 \
-    -offset [expr {($low + $high - $pair) / 2}] -pitch $die_width
+    -offset [expr {($low + $high - $pair + [dict get $m7_channel_strap width]) / 2}] -pitch $die_width
 }
 add_pdn_stripe -grid row -layer M7 -width [dict get $m7_margin_strap width] \
   -spacing [dict get $m7_margin_strap spacing] -pitch [dict get $m7_margin_strap pitch] \
@@ -46,20 +47,17 @@ add_pdn_stripe -grid row -layer M8 -width [dict get $m8_strap width] \
   -spacing [dict get $m8_strap spacing] -pitch [dict get $m8_strap pitch] \
   -offset [dict get $m8_strap offset]
 set row_top [expr {$row_rows * $row_height}]
-foreach strap [list $m8_south_margin_strap $m8_north_margin_strap] \
-    low [list 0 [expr {$row_top - $north_margin}]] \
-    high [list $south_margin $row_top] {
-  set pair [expr {2 * [dict get $strap width] + [dict get $strap spacing]}]
+foreach strap [list $m8_south_pair $m8_north_pair] {
   add_pdn_stripe -grid row -layer M8 -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -number_of_straps 1 \
-    -offset [expr {($low + $high - $pair) / 2}] -pitch $row_top
+    -offset [dict get $strap offset] -pitch $row_top
 }
 
 # M9 under each bump column, three straps of its net
 foreach net {VDD VSS} first [list $bump_first_column [expr {$bump_first_column + $bump_pitch}]] {
   foreach feed $bump_feed_offsets {
     add_pdn_stripe -grid row -layer M9 -nets $net -width $m9_strap_width \
-      -pitch [expr {2 * $bump_pitch}] -offset [expr {$first + $feed - $m9_strap_width / 2}]
+      -pitch [expr {2 * $bump_pitch}] -offset [expr {$first + $feed}]
   }
 }
 
