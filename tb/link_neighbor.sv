@@ -25,11 +25,13 @@ module link_neighbor
 
   string name;
   int held[2];
-  int granted[2];
+  longint granted[2][$];
   int occupancy[2];
   int last_channel;
   int drain_channel;
   longint reset_cycle;
+  longint release_cycle;
+  int core_reset_edges;
   bit in_reset;
   bit sending;
   flit_t flit;
@@ -44,17 +46,24 @@ module link_neighbor
     tx_credit = '0;
     for (int channel = 0; channel < 2; channel++) begin
       held[channel] = 0;
-      granted[channel] = 0;
+      granted[channel].delete();
       occupancy[channel] = 0;
     end
     last_channel = 1;
     drain_channel = 0;
     in_reset = 1;
     reset_cycle = 0;
+    release_cycle = -100;
+    core_reset_edges = 0;
   end
 
   // The row's outputs are judged from cycle 4 on, once its reset has acted on every start state.
   always @(posedge clock) begin
+    // the block's reset synchronizer asserts at once, so up is low from the first edge of a core reset
+    core_reset_edges = core_in_reset ? core_reset_edges + 1 : 0;
+    if (core_reset_edges >= 2 && tx_up && cycle > 3)
+      bench_error($sformatf("cycle %0d %s: up still high in the second cycle of a core reset", cycle, name));
+
     // sender toward the row
     if (rx_valid) begin
       flit = {rx_vc, rx_head, rx_data};
@@ -64,15 +73,27 @@ module link_neighbor
     rx_valid <= 1'b0;
 
     if (neighbor_reset[ENDPOINT]) begin
-      if (!in_reset)
+      // the row drops a flit that it granted in the cycle before it saw up fall
+      if (!in_reset) begin
         reset_cycle = cycle;
+        board.make_optional(ENDPOINT);
+      end
       in_reset = 1;
       rx_up <= 1'b0;
       held[0] = 0;
       held[1] = 0;
     end else begin
+      if (in_reset)
+        release_cycle = cycle;
       in_reset = 0;
       rx_up <= 1'b1;
+
+      // the row sees up fall one cycle late and its credits take one more cycle back, so a credit
+      // seen from the third cycle after the fall to the second after the rise was granted while the
+      // row saw up low
+      if (rx_credit != 0 && cycle > 3 && cycle >= reset_cycle + 3 && cycle <= release_cycle + 2)
+        bench_error($sformatf("cycle %0d %s: credit from the row granted while it saw the neighbor down (up fell in cycle %0d, rose in cycle %0d)",
+                              cycle, name, reset_cycle, release_cycle));
 
       if (!tx_up) begin
         if (rx_credit != 0 && cycle > 3)
@@ -126,10 +147,14 @@ module link_neighbor
         board.discard(ENDPOINT, flit, cycle);
       end else if (!tx_up) begin
         bench_error($sformatf("cycle %0d %s: flit from the row while its up is low", cycle, name));
-      end else if (granted[tx_vc] == 0) begin
+      end else if (granted[tx_vc].size() == 0) begin
         bench_error($sformatf("cycle %0d %s: flit on channel %0d without a credit", cycle, name, tx_vc));
+      end else if (cycle - granted[tx_vc][0] < 3) begin
+        bench_error($sformatf("cycle %0d %s: flit on channel %0d only %0d cycles after its credit, so it was sent on an old credit",
+                              cycle, name, tx_vc, cycle - granted[tx_vc][0]));
+        void'(granted[tx_vc].pop_front());
       end else begin
-        granted[tx_vc]--;
+        void'(granted[tx_vc].pop_front());
         occupancy[tx_vc]++;
         assert (occupancy[tx_vc] <= DEPTH)
         else bench_error($sformatf("cycle %0d %s: receive buffer of channel %0d overflows", cycle, name, tx_vc));
@@ -137,10 +162,13 @@ module link_neighbor
       end
     end
 
+    receive_occupancy[ENDPOINT][0] = occupancy[0];
+    receive_occupancy[ENDPOINT][1] = occupancy[1];
+
     tx_credit <= '0;
     if (in_reset) begin
       for (int channel = 0; channel < 2; channel++) begin
-        granted[channel] = 0;
+        granted[channel].delete();
         occupancy[channel] = 0;
       end
     end else begin
@@ -155,13 +183,13 @@ module link_neighbor
       end
 
       if (!tx_up) begin
-        granted[0] = 0;
-        granted[1] = 0;
+        granted[0].delete();
+        granted[1].delete();
       end else if (cycle % grant_period[ENDPOINT] == grant_phase[ENDPOINT]) begin
         for (int channel = 0; channel < 2; channel++) begin
-          if (granted[channel] + occupancy[channel] < DEPTH) begin
+          if (granted[channel].size() + occupancy[channel] < DEPTH) begin
             tx_credit[channel] <= 1'b1;
-            granted[channel]++;
+            granted[channel].push_back(cycle);
           end
         end
       end

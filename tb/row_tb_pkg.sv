@@ -34,6 +34,18 @@ package row_tb_pkg;
     function logic [127:0] payload();
       return {word(), word(), word(), word()};
     endfunction
+
+    // exponents within two of each other, so that every bit of every operand reaches the sum
+    function logic [31:0] close_word();
+      logic [31:0] value;
+      value = word();
+      value[30:23] = 8'(126 + below(3));
+      return value;
+    endfunction
+
+    function logic [127:0] close_payload();
+      return {close_word(), close_word(), close_word(), close_word()};
+    endfunction
   endclass
 
   class scoreboard;
@@ -43,6 +55,7 @@ package row_tb_pkg;
       pending = new[ENDPOINTS];
       matched = 0;
       lost = 0;
+      discarded = 0;
       errors = 0;
       forward_latency = 0;
       reduce_latency = 0;
@@ -50,11 +63,20 @@ package row_tb_pkg;
     endfunction
     int matched;
     int lost;
+    int discarded;
     int errors;
     int delivered_at[ENDPOINTS];
+    int delivered_on[ENDPOINTS][2];
+    int delivered_from[ENDPOINTS][2 * ENDPOINTS];
     int reduced_at[ENDPOINTS];
     longint forward_latency;
     longint reduce_latency;
+
+    // flits seen while holding are judged once the test has given the model its inputs
+    bit holding;
+    int held_endpoint[$];
+    flit_t held_flit[$];
+    longint held_cycle[$];
 
     function void report_error(string text);
       errors++;
@@ -85,6 +107,12 @@ package row_tb_pkg;
     function void observe(int endpoint, flit_t flit, longint cycle);
       int index;
       packet_t packet;
+      if (holding) begin
+        held_endpoint.push_back(endpoint);
+        held_flit.push_back(flit);
+        held_cycle.push_back(cycle);
+        return;
+      end
       index = find(endpoint, flit);
 
       // a reply that matches a read but not its value
@@ -127,6 +155,9 @@ package row_tb_pkg;
       pending[endpoint].delete(index);
       matched++;
       delivered_at[endpoint]++;
+      delivered_on[endpoint][flit.vc]++;
+      if (packet.source < 2 * ENDPOINTS)
+        delivered_from[endpoint][packet.source]++;
       if (packet.reduced) begin
         reduced_at[endpoint]++;
         if (cycle - packet.cycle > reduce_latency)
@@ -148,6 +179,7 @@ package row_tb_pkg;
       end
       pending[endpoint].delete(index);
       lost++;
+      discarded++;
     endfunction
 
     function void make_optional(int endpoint);
@@ -202,9 +234,30 @@ package row_tb_pkg;
           end
     endfunction
 
+    function void release_held();
+      holding = 0;
+      for (int index = 0; index < held_flit.size(); index++)
+        observe(held_endpoint[index], held_flit[index], held_cycle[index]);
+      held_endpoint.delete();
+      held_flit.delete();
+      held_cycle.delete();
+    endfunction
+
+    // a held output flit of a given head on a given endpoint
+    function bit held_output(int endpoint, logic [15:0] head);
+      for (int index = 0; index < held_flit.size(); index++)
+        if (held_endpoint[index] == endpoint && held_flit[index].head == head)
+          return 1;
+      return 0;
+    endfunction
+
     function void clear_counts();
       for (int endpoint = 0; endpoint < ENDPOINTS; endpoint++) begin
         delivered_at[endpoint] = 0;
+        delivered_on[endpoint][0] = 0;
+        delivered_on[endpoint][1] = 0;
+        for (int source = 0; source < 2 * ENDPOINTS; source++)
+          delivered_from[endpoint][source] = 0;
         reduced_at[endpoint] = 0;
       end
     endfunction
@@ -230,6 +283,7 @@ package row_tb_pkg;
   int accept_period[16];
   int credit_bound[16][2];
   int held_credits[16][2];
+  int receive_occupancy[16][2];
   int flits_sent[16];
 
   // NoC settings
@@ -281,6 +335,14 @@ package row_tb_pkg;
     noc_ready_percent = 100;
   endfunction
 
+  // inputs taken by the row while the scoreboard holds, in the order they were taken
+  int held_input_endpoint[$];
+  packet_t held_input[$];
+
+  function automatic int occupancy_of(int endpoint, int channel);
+    return receive_occupancy[endpoint][channel];
+  endfunction
+
   function void take_deliveries();
     for (int endpoint = 0; endpoint < ENDPOINTS; endpoint++) begin
       for (int index = 0; index < model.delivered[endpoint].size(); index++) begin
@@ -301,8 +363,43 @@ package row_tb_pkg;
     packet.optional = optional;
     packet.reduced = 0;
     packet.cycle = cycle;
+    if (board.holding) begin
+      held_input_endpoint.push_back(endpoint);
+      held_input.push_back(packet);
+      return;
+    end
     model.inject(endpoint, packet);
     take_deliveries();
+  endfunction
+
+  function void hold_begin();
+    board.holding = 1;
+    held_input_endpoint.delete();
+    held_input.delete();
+  endfunction
+
+  // the held input at index first reaches the model ahead of the others, then the held outputs are judged
+  function void hold_end(int first);
+    if (first >= 0) begin
+      model.inject(held_input_endpoint[first], held_input[first]);
+      take_deliveries();
+    end
+    for (int index = 0; index < held_input.size(); index++) begin
+      if (index != first) begin
+        model.inject(held_input_endpoint[index], held_input[index]);
+        take_deliveries();
+      end
+    end
+    held_input_endpoint.delete();
+    held_input.delete();
+    board.release_held();
+  endfunction
+
+  function int held_input_index(int endpoint, logic [15:0] head);
+    for (int index = 0; index < held_input.size(); index++)
+      if (held_input_endpoint[index] == endpoint && held_input[index].flit.head == head)
+        return index;
+    return -1;
   endfunction
 
   function int queued();

@@ -48,11 +48,22 @@
 
   function automatic logic [127:0] special_payload(int percent);
     logic [127:0] data;
-    data = random.payload();
+    data = random.close_payload();
     for (int word = 0; word < 4; word++)
       if (random.chance(percent))
         data[32 * word +: 32] = special_words[random.below(special_words.size())];
     return data;
+  endfunction
+
+  // c close to -(a + b) in every word, so that the second adder cancels a random number of leading bits
+  function automatic logic [127:0] cancelling_payload(logic [127:0] a, logic [127:0] b);
+    logic [127:0] c;
+    logic [31:0] sum;
+    for (int word = 0; word < 4; word++) begin
+      sum = fp32_add(a[32 * word +: 32], b[32 * word +: 32]);
+      c[32 * word +: 32] = {~sum[31], sum[30:0]} ^ (random.word() & ((32'd1 << random.below(24)) - 1));
+    end
+    return c;
   endfunction
 
   task automatic wait_row_up(int timeout);
@@ -261,6 +272,7 @@
     logic [15:0] head;
     int endpoint;
     int group;
+    int toward;
     watchdog_cycles = 9000;
     start_row();
 
@@ -321,7 +333,55 @@
       queue_flit(13, make_flit(1'b1, group_head(25, 8'(index)), random.payload()));
     end
     wait_idle("drop rules");
+
+    case_begin("reduction flits on the engine and memory-tile ports of every tile outside their group");
+    for (int tile = 0; tile < 8; tile++)
+      set_entry(tile, 19, 4'b0000, (tile == 0) ? 4'b0010 : 4'b0001, 0, 1'b1);
+    config_fence("unexpected branch tables");
+    for (int tile = 0; tile < 8; tile++) begin
+      queue_flit(tile, make_flit(1'b1, group_head(19, 8'(tile)), random.payload()));
+      queue_flit(8 + tile, make_flit(1'b1, group_head(19, 8'(tile)), random.payload()));
+    end
+    wait_idle("unexpected branches");
     check_counters("drop rules");
+
+    case_begin("both channels of the engine and memory-tile inputs of every tile into one link");
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int tile = phase % 2; tile < 8; tile += 2) begin
+        toward = (phase < 2) ? tile - 1 : tile + 1;
+        if (toward < 0 || toward > 7)
+          continue;
+        set_entry(tile, 54, 4'b0000, 4'b0000, (phase < 2) ? WEST : EAST, 1'b0);
+        set_entry(tile, 55, 4'b0000, 4'b0000, (phase < 2) ? WEST : EAST, 1'b0);
+        set_entry(toward, 54, 4'b0000, 4'b0000, NORTH, 1'b0);
+        set_entry(toward, 55, 4'b0000, 4'b0000, SOUTH, 1'b0);
+      end
+      set_entry(CENTER, 54, 4'b0000, 4'b0000, (phase < 2) ? WEST : EAST, 1'b0);
+      set_entry(CENTER, 55, 4'b0000, 4'b0000, (phase < 2) ? WEST : EAST, 1'b0);
+      config_fence("link tables");
+      for (int index = 0; index < 40; index++)
+        for (int tile = phase % 2; tile < 8; tile += 2) begin
+          toward = (phase < 2) ? tile - 1 : tile + 1;
+          if (toward < 0 || toward > 7)
+            continue;
+          queue_flit(tile, make_flit(1'b0, mask_head(8'(1 << toward), 1, 0, 0, 3'(index)), random.payload()));
+          queue_flit(tile, make_flit(1'b1, group_head(55, 8'(index)), random.payload()));
+          queue_flit(8 + tile, make_flit(1'b0, mask_head(8'(1 << toward), 0, 1, 0, 3'(index)), random.payload()));
+          queue_flit(8 + tile, make_flit(1'b1, group_head(54, 8'(index)), random.payload()));
+        end
+      wait_idle("streams into one link", 3000);
+    end
+
+    if (seed != 1)
+      return;
+
+    case_begin("every group entry written and read back");
+    for (group = 0; group < GROUPS; group++)
+      config_write(15, REG_GROUP + group, 32'(entry_value(4'(group), 4'(group * 5) & 4'b0111, group % 3, group[0])));
+    for (group = 0; group < GROUPS; group++)
+      for (int block = 0; block < BLOCKS; block++)
+        config_read(block, REG_GROUP + group);
+    wait_idle("every entry", 4000);
   endtask
 
   task automatic test_reduction();
@@ -330,7 +390,7 @@
 
     case_begin("arithmetic corner cases at every tile");
     for (int tile = 0; tile < 8; tile++)
-      set_entry(tile, 30 + tile, 4'b1100, 4'b1100, 0, 1'b1);
+      set_entry(tile, 30 + tile, 4'b1111, 4'b1100, 0, 1'b1);
     config_fence("tile roots");
     random_rates();
     for (int round = 0; round < 80; round++)
@@ -364,10 +424,202 @@
       queue_flit(6, make_flit(1'b1, group_head(42, 8'(round)), special_payload(80)));
     end
     wait_idle("trees");
+
+    // the targeted cases below are split between the two seeds of this run to keep it short
+    if (seed == 1)
+      tile_join_cases();
+    else
+      center_join_cases();
+  endtask
+
+  task automatic tile_join_cases();
+    case_begin("tile joins whose memory-tile operand cancels most of the sum of the other two");
+    cancelling_joins();
+
+    case_begin("joins queued behind each other on the east port of every tile");
+    for (int tile = 0; tile < 7; tile++) begin
+      set_entry(tile + 1, 20 + tile, 4'b0000, 4'b0000, WEST, 1'b0);
+      set_entry(tile, 20 + tile, 4'b0100, 4'b1010, 0, 1'b1);
+    end
+    set_entry(CENTER, 23, 4'b0000, 4'b0000, WEST, 1'b0);
+    config_fence("east join tables");
+    set_rates(100, 100);
+    for (int tile = 0; tile < 7; tile++)
+      send_percent[8 + tile] = 20;
+    for (int round = 0; round < 24; round++)
+      for (int tile = 0; tile < 7; tile++) begin
+        queue_flit(tile + 1, make_flit(1'b1, group_head(20 + tile, 8'(round)), special_payload(10)));
+        queue_flit(8 + tile, make_flit(1'b1, group_head(20 + tile, 8'(round)), special_payload(10)));
+      end
+    wait_idle("east joins", 3000);
+    set_rates(100, 100);
+
+    case_begin("joins queued behind each other on the west port of every tile");
+    for (int tile = 1; tile < 8; tile++) begin
+      set_entry(tile - 1, 10 + tile, 4'b0000, 4'b0000, EAST, 1'b0);
+      set_entry(tile, 10 + tile, 4'b0100, 4'b1001, 0, 1'b1);
+    end
+    set_entry(CENTER, 14, 4'b0000, 4'b0000, EAST, 1'b0);
+    config_fence("west join tables");
+    for (int tile = 1; tile < 8; tile++)
+      send_percent[8 + tile] = 20;
+    for (int round = 0; round < 24; round++)
+      for (int tile = 1; tile < 8; tile++) begin
+        queue_flit(tile - 1, make_flit(1'b1, group_head(10 + tile, 8'(round)), special_payload(10)));
+        queue_flit(8 + tile, make_flit(1'b1, group_head(10 + tile, 8'(round)), special_payload(10)));
+      end
+    wait_idle("west joins", 3000);
+    set_rates(100, 100);
+
+    case_begin("busy bit with a waiting flit in each buffer entry of each port");
+    set_entry(0, 33, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(1, 33, 4'b0100, 4'b0101, 0, 1'b1);
+    set_entry(2, 34, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(1, 34, 4'b1000, 4'b1010, 0, 1'b1);
+    config_fence("busy tables");
+    for (int round = 0; round < 2 * DEPTH; round++) begin
+      if (round < DEPTH) begin
+        queue_flit(0, make_flit(1'b1, group_head(33, 8'(round)), random.payload()));
+        queue_flit(2, make_flit(1'b1, group_head(34, 8'(round)), random.payload()));
+      end else begin
+        queue_flit(1, make_flit(1'b1, group_head(33, 8'(round)), random.payload()));
+        queue_flit(9, make_flit(1'b1, group_head(34, 8'(round)), random.payload()));
+      end
+      run_cycles(20);
+      config_read(1, REG_GROUP + 33);
+      config_read(1, REG_GROUP + 34);
+      run_cycles(50);
+      if (round < DEPTH) begin
+        queue_flit(1, make_flit(1'b1, group_head(33, 8'(round)), random.payload()));
+        queue_flit(9, make_flit(1'b1, group_head(34, 8'(round)), random.payload()));
+      end else begin
+        queue_flit(0, make_flit(1'b1, group_head(33, 8'(round)), random.payload()));
+        queue_flit(2, make_flit(1'b1, group_head(34, 8'(round)), random.payload()));
+      end
+      wait_idle("busy in each entry");
+    end
+
+    case_begin("forward flits through a port while a reduction head waits there");
+    set_entry(4, 29, 4'b0100, 4'b1100, 0, 1'b1);
+    config_fence("waiting head table");
+    for (int round = 0; round < 2; round++) begin
+      queue_flit((round == 0) ? 4 : 12, make_flit(1'b1, group_head(29, 8'(round)), random.payload()));
+      run_cycles(20);
+      for (int index = 0; index < 20; index++) begin
+        if (round == 0)
+          queue_flit(4, make_flit(1'b0, mask_head(8'h10, 0, 1, 0, 3'(index)), random.payload()));
+        else
+          queue_flit(12, make_flit(1'b0, mask_head(8'h10, 1, 0, 0, 3'(index)), random.payload()));
+      end
+      run_cycles(60);
+      queue_flit((round == 0) ? 12 : 4, make_flit(1'b1, group_head(29, 8'(round)), random.payload()));
+      wait_idle("head behind forward flits");
+    end
+  endtask
+
+  // three-branch joins whose third operand cancels most of the first two, at every tile
+  task automatic cancelling_joins();
+    logic [127:0] a;
+    logic [127:0] b;
+    for (int phase = 0; phase < 2; phase++) begin
+      for (int tile = phase; tile < 8; tile += 2) begin
+        set_entry(tile, 58, 4'b0100, (phase == 0) ? 4'b1110 : 4'b1101, 0, 1'b1);
+        if (phase == 0)
+          set_entry(tile + 1, 58, 4'b0000, 4'b0000, WEST, 1'b0);
+        else
+          set_entry(tile - 1, 58, 4'b0000, 4'b0000, EAST, 1'b0);
+      end
+      config_fence("cancelling tables");
+      for (int round = 0; round < 16; round++)
+        for (int tile = phase; tile < 8; tile += 2) begin
+          a = random.close_payload();
+          b = random.close_payload();
+          queue_flit((phase == 0) ? tile + 1 : tile - 1, make_flit(1'b1, group_head(58, 8'(round)), a));
+          queue_flit(tile, make_flit(1'b1, group_head(58, 8'(round)), b));
+          queue_flit(8 + tile, make_flit(1'b1, group_head(58, 8'(round)), cancelling_payload(a, b)));
+        end
+      wait_idle("cancelling joins");
+    end
+  endtask
+
+  task automatic center_join_cases();
+    logic [127:0] a;
+    logic [127:0] b;
+
+    case_begin("center joins whose NoC operand cancels most of the sum of the other two");
+    set_entry(3, 60, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 60, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 60, 4'b0100, 4'b0111, 0, 1'b1);
+    config_fence("center cancelling table");
+    for (int round = 0; round < 24; round++) begin
+      a = random.close_payload();
+      b = random.close_payload();
+      queue_flit(3, make_flit(1'b1, group_head(60, 8'(round)), a));
+      queue_flit(4, make_flit(1'b1, group_head(60, 8'(round)), b));
+      queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(60, 8'(round)), cancelling_payload(a, b)));
+    end
+    wait_idle("center cancelling joins");
+
+    case_begin("center joins queued on its west port, sums to the NoC on the reduction channel");
+    set_entry(3, 35, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 35, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 35, 4'b0000, 4'b0011, NOC, 1'b0);
+    config_fence("center join table");
+    send_percent[4] = 20;
+    noc_ready_percent = 30;
+    for (int round = 0; round < 40; round++) begin
+      queue_flit(3, make_flit(1'b1, group_head(35, 8'(round)), special_payload(30)));
+      queue_flit(4, make_flit(1'b1, group_head(35, 8'(round)), special_payload(30)));
+    end
+    wait_idle("center queued joins");
+    send_percent[4] = 100;
+    noc_ready_percent = 100;
+
+    case_begin("center sums held in the result slots by a slow NoC");
+    set_entry(3, 42, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 42, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 42, 4'b0100, 4'b0011, 0, 1'b1);
+    config_fence("center slot table");
+    noc_ready_percent = 8;
+    for (int round = 0; round < 48; round++) begin
+      queue_flit(3, make_flit(1'b1, group_head(42, 8'(round)), special_payload(20)));
+      queue_flit(4, make_flit(1'b1, group_head(42, 8'(round)), special_payload(20)));
+    end
+    wait_idle("center slots", 4000);
+    noc_ready_percent = 100;
+
+    case_begin("busy bit with a waiting flit in each buffer entry of the center");
+    set_entry(3, 36, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 37, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 36, 4'b0100, 4'b0101, 0, 1'b1);
+    set_entry(CENTER, 37, 4'b0100, 4'b0110, 0, 1'b1);
+    config_fence("center busy tables");
+    for (int round = 0; round < 2 * DEPTH; round++) begin
+      if (round < DEPTH) begin
+        queue_flit(3, make_flit(1'b1, group_head(36, 8'(round)), random.payload()));
+        queue_flit(4, make_flit(1'b1, group_head(37, 8'(round)), random.payload()));
+      end else begin
+        queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(36, 8'(round)), random.payload()));
+        queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(37, 8'(round)), random.payload()));
+      end
+      run_cycles(30);
+      config_read(CENTER, REG_GROUP + 36);
+      config_read(CENTER, REG_GROUP + 37);
+      run_cycles(50);
+      if (round < DEPTH) begin
+        queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(36, 8'(round)), random.payload()));
+        queue_flit(ENDPOINT_NOC, make_flit(1'b1, group_head(37, 8'(round)), random.payload()));
+      end else begin
+        queue_flit(3, make_flit(1'b1, group_head(36, 8'(round)), random.payload()));
+        run_cycles(30);
+        queue_flit(4, make_flit(1'b1, group_head(37, 8'(round)), random.payload()));
+      end
+      wait_idle("busy in each center entry");
+    end
   endtask
 
   task automatic test_config();
-    watchdog_cycles = 12000;
+    watchdog_cycles = 20000;
     start_row();
 
     case_begin("identity, read-back and reply format");
@@ -511,6 +763,103 @@
     config_read(7, REG_GROUP + 12);
     config_read(CENTER, REG_GROUP + 12);
     wait_idle("malformed");
+
+    case_begin("write to a group whose flit waits behind a pass-through flit");
+    set_entry(6, 16, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    set_entry(6, 17, 4'b0100, 4'b1100, 0, 1'b1);
+    config_fence("pass-through tables");
+    accept_percent[14] = 0;
+    for (int index = 0; index <= DEPTH; index++)
+      queue_flit(6, make_flit(1'b1, group_head(16, 8'(index)), random.payload()));
+    queue_flit(6, make_flit(1'b1, group_head(17, 1), random.payload()));
+    run_cycles(60);
+    if (send_queue[2 * 6 + 1].size() != 0 || occupancy_of(14, 1) != DEPTH)
+      bench_error($sformatf("cycle %0d: the pass-through flits did not back up into north6", cycle));
+    set_entry(6, 17, 4'b0100, 4'b0100, 0, 1'b1);
+    config_read(6, REG_GROUP + 17);
+    config_read(6, REG_ERROR + CONFIG_REJECT);
+    run_cycles(120);
+    if (occupancy_of(14, 1) != DEPTH)
+      bench_error($sformatf("cycle %0d: south6 took flits while it was held", cycle));
+    accept_percent[14] = 100;
+    queue_flit(14, make_flit(1'b1, group_head(17, 1), random.payload()));
+    wait_idle("behind a pass-through flit");
+
+    case_begin("write in the cycle that a flit of the group is in route computation");
+    test_write_against_route();
+
+    case_begin("mixed join with either head first");
+    set_entry(5, 14, 4'b0100, 4'b1100, 0, 1'b1);
+    set_entry(5, 15, 4'b1000, 4'b1010, 0, 1'b1);
+    set_entry(6, 15, 4'b0000, 4'b0000, WEST, 1'b0);
+    config_fence("mixed tables");
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0) begin
+        queue_flit(5, make_flit(1'b1, group_head(14, 8'(order)), random.payload()));
+        run_cycles(30);
+        queue_flit(13, make_flit(1'b1, group_head(15, 8'(order)), random.payload()));
+      end else begin
+        queue_flit(13, make_flit(1'b1, group_head(15, 8'(order)), random.payload()));
+        run_cycles(30);
+        queue_flit(5, make_flit(1'b1, group_head(14, 8'(order)), random.payload()));
+      end
+      run_cycles(30);
+      config_read(5, REG_ERROR + MIXED_JOIN);
+      config_read(5, REG_GROUP + 14);
+      config_read(5, REG_GROUP + 15);
+      run_cycles(80);
+      queue_flit(6, make_flit(1'b1, group_head(15, 8'(order)), random.payload()));
+      run_cycles(30);
+      queue_flit(13, make_flit(1'b1, group_head(14, 8'(order)), random.payload()));
+      wait_idle("mixed join");
+    end
+  endtask
+
+  // the write crosses the NoC bridge in a varying number of core cycles, so the flit is sent at each
+  // offset from the beat and the order that the row applied is read from its outputs. the new entry
+  // joins the flit alone and sends the sum south, and the old one makes it wait for south3.
+  task automatic test_write_against_route();
+    int beats;
+    int write_index;
+    int flit_index;
+    int accepted;
+    int rejected;
+    logic [15:0] head;
+    accepted = 0;
+    rejected = 0;
+    set_entry(3, 18, 4'b0100, 4'b1100, 0, 1'b1);
+    config_fence("route table");
+    for (int pass = 0; pass < 2; pass++)
+      for (int offset = 4; offset < 13; offset++) begin
+        head = group_head(18, 8'(20 * pass + offset));
+        hold_begin();
+        beats = noc_beats_in;
+        set_entry(3, 18, 4'b1000, 4'b0100, 0, 1'b1);
+        while (noc_beats_in == beats)
+          run_cycles(1);
+        run_cycles(offset);
+        queue_flit(3, make_flit(1'b1, head, random.payload()));
+        run_cycles(40);
+        write_index = held_input_index(ENDPOINT_NOC, config_head(3, 0, REG_GROUP + 18));
+        flit_index = held_input_index(3, head);
+        if (write_index < 0 || flit_index < 0)
+          bench_error($sformatf("cycle %0d: the write or the flit of offset %0d was not taken", cycle, offset));
+        if (board.held_output(8 + 3, head)) begin
+          accepted++;
+          hold_end(write_index);
+        end else begin
+          rejected++;
+          hold_end(flit_index);
+        end
+        queue_flit(8 + 3, make_flit(1'b1, head, random.payload()));
+        config_read(3, REG_GROUP + 18);
+        run_cycles(30);
+        set_entry(3, 18, 4'b0100, 4'b1100, 0, 1'b1);
+        wait_idle("write against a flit");
+      end
+    $display("writes taken before the flit %0d times, rejected %0d times", accepted, rejected);
+    if (accepted == 0 || rejected == 0)
+      bench_error("the offsets did not move the flit across the write");
   endtask
 
   task automatic test_latency();
@@ -626,8 +975,8 @@
     config_fence("tile roots");
     for (int tile = 0; tile < 8; tile++)
       for (int index = 0; index < 420; index++) begin
-        queue_flit(tile, make_flit(1'b1, group_head(50, 8'(index)), random.payload()));
-        queue_flit(8 + tile, make_flit(1'b1, group_head(50, 8'(index)), random.payload()));
+        queue_flit(tile, make_flit(1'b1, group_head(50, 8'(index)), random.close_payload()));
+        queue_flit(8 + tile, make_flit(1'b1, group_head(50, 8'(index)), random.close_payload()));
       end
     run_cycles(80);
     board.clear_counts();
@@ -644,7 +993,7 @@
     config_fence("center tree");
     for (int endpoint = 0; endpoint < 16; endpoint++)
       for (int index = 0; index < 420; index++)
-        queue_flit(endpoint, make_flit(1'b1, group_head(51, 8'(index)), random.payload()));
+        queue_flit(endpoint, make_flit(1'b1, group_head(51, 8'(index)), random.close_payload()));
     run_cycles(120);
     board.clear_counts();
     run_cycles(window);
@@ -656,6 +1005,8 @@
 
     $display("FIGURE reduce_rate_pct %0d", lowest_reduce);
     $display("FIGURE link_rate_pct %0d", lowest_link);
+    if (lowest_link < 100 || lowest_reduce < 100)
+      bench_error($sformatf("sustained rates below full: link %0d%%, reduction %0d%%", lowest_link, lowest_reduce));
   endtask
 
   // an all-reduce at the center with the NoC as a branch, and a broadcast from the NoC
@@ -697,6 +1048,9 @@
   endtask
 
   task automatic test_reset();
+    int lost;
+    int discarded;
+    int dropped;
     watchdog_cycles = 9000;
     start_row();
 
@@ -730,6 +1084,36 @@
       neighbor_reset[endpoint] = 0;
     end
     wait_idle("neighbor resets");
+
+    case_begin("north5 and south2 down for exactly three cycles in mid-traffic");
+    set_entry(5, 26, 4'b0000, 4'b0000, NORTH, 1'b0);
+    set_entry(2, 26, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    config_fence("three-cycle tables");
+    lost = board.lost;
+    discarded = board.discarded;
+    for (int round = 0; round < 12; round++) begin
+      for (int index = 0; index < 30; index++) begin
+        queue_flit(5, make_flit(1'b0, mask_head(8'h20, 0, 1, 0, 3'(index)), random.payload()));
+        queue_flit(13, make_flit(1'b0, mask_head(8'h20, 1, 0, 0, 3'(index)), random.payload()));
+        queue_flit(13, make_flit(1'b1, group_head(26, 8'(index)), random.payload()));
+        queue_flit(2, make_flit(1'b0, mask_head(8'h04, 0, 1, 0, 3'(index)), random.payload()));
+        queue_flit(10, make_flit(1'b0, mask_head(8'h04, 1, 0, 0, 3'(index)), random.payload()));
+        queue_flit(2, make_flit(1'b1, group_head(26, 8'(index)), random.payload()));
+      end
+      run_cycles(15 + random.below(20));
+      neighbor_reset[5] = 1;
+      run_cycles(3);
+      neighbor_reset[5] = 0;
+      run_cycles(random.below(8));
+      neighbor_reset[10] = 1;
+      run_cycles(3);
+      neighbor_reset[10] = 0;
+    end
+    wait_idle("three-cycle resets", 3000);
+    dropped = (board.lost - lost) - (board.discarded - discarded);
+    $display("%0d flits discarded by the neighbors in reset, %0d dropped by the row", board.discarded - discarded, dropped);
+    if (dropped > 2 * 2 * 12)
+      bench_error($sformatf("the row dropped %0d flits in 24 three-cycle resets, more than one per channel each", dropped));
 
     case_begin("neighbors leaving reset before and after a row reset");
     random_column_traffic(300, 10, 1);
@@ -809,6 +1193,11 @@
   task automatic test_noc();
     int delivered;
     int blocked;
+    int endpoint;
+    int fork_tiles[4] = '{0, 2, 5, 7};
+    int sink;
+    int source;
+    int lowest;
     watchdog_cycles = 12000;
     start_row();
 
@@ -835,34 +1224,141 @@
     end
     wait_idle("full rate");
 
-    case_begin("fork reservation against two unicast streams");
-    grant_period[2] = 2;
-    grant_phase[2] = 0;
-    accept_period[2] = 2;
-    grant_period[10] = 2;
-    grant_phase[10] = 1;
-    accept_period[10] = 2;
-    for (int index = 0; index < 500; index++) begin
-      queue_flit(10, make_flit(1'b0, mask_head(8'b0000_0100, 1, 0, 0, 3'(index)), random.payload()));
-      queue_flit(2, make_flit(1'b0, mask_head(8'b0000_0100, 0, 1, 0, 3'(index)), random.payload()));
+    case_begin("streams from a tile and from the NoC into each link of the center");
+    for (int index = 0; index < 200; index++) begin
+      queue_flit(2, make_flit(1'b0, mask_head(8'h40, 0, 1, 0, 3'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'h20, 1, 0, 0, 3'(index)), random.payload()));
+      queue_flit(5, make_flit(1'b0, mask_head(8'h02, 0, 1, 0, 3'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'h04, 1, 0, 0, 3'(index)), random.payload()));
     end
+    wait_idle("streams into the center links");
+
+    case_begin("forward and reduction streams meeting at every center output");
+    set_entry(3, 38, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(CENTER, 38, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 38, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    set_entry(4, 39, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 39, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(3, 39, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    set_entry(CENTER, 41, 4'b0011, 4'b0100, 0, 1'b1);
+    set_entry(3, 41, 4'b1000, 4'b0000, 0, 1'b0);
+    set_entry(4, 41, 4'b1000, 4'b0000, 0, 1'b0);
+    config_fence("center stream tables");
+    for (int index = 0; index < 150; index++) begin
+      queue_flit(2, make_flit(1'b0, mask_head(8'h40, 0, 1, 0, 3'(index)), random.payload()));
+      queue_flit(1, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+      queue_flit(5, make_flit(1'b0, mask_head(8'h02, 0, 1, 0, 3'(index)), random.payload()));
+      queue_flit(6, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+      queue_flit(3, make_flit(1'b1, group_head(38, 8'(index)), random.payload()));
+      queue_flit(4, make_flit(1'b1, group_head(39, 8'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'h40, 1, 0, 0, 3'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b1, group_head(38, 8'(index)), random.payload()));
+      noc_queue.push_back(make_flit(1'b1, group_head(41, 8'(index)), random.payload()));
+    end
+    wait_idle("streams through the center", 4000);
+
+    case_begin("fork reservation against two unicast streams at tiles 0, 2, 5 and 7");
+    foreach (fork_tiles[index]) begin
+      grant_period[fork_tiles[index]] = 2;
+      grant_phase[fork_tiles[index]] = 0;
+      accept_period[fork_tiles[index]] = 2;
+      grant_period[8 + fork_tiles[index]] = 2;
+      grant_phase[8 + fork_tiles[index]] = 1;
+      accept_period[8 + fork_tiles[index]] = 2;
+    end
+    for (int index = 0; index < 500; index++)
+      foreach (fork_tiles[tile]) begin
+        queue_flit(8 + fork_tiles[tile], make_flit(1'b0, mask_head(8'(1 << fork_tiles[tile]), 1, 0, 0, 3'(index)), random.payload()));
+        queue_flit(fork_tiles[tile], make_flit(1'b0, mask_head(8'(1 << fork_tiles[tile]), 0, 1, 0, 3'(index)), random.payload()));
+      end
+    run_cycles(100);
     for (int index = 0; index < 10; index++)
-      queue_flit(1, make_flit(1'b0, mask_head(8'b0000_0100, 1, 1, 0, 3'(index)), random.payload()));
+      foreach (fork_tiles[tile])
+        queue_flit((fork_tiles[tile] < 4) ? 1 : 6,
+                   make_flit(1'b0, mask_head(8'(1 << fork_tiles[tile]), 1, 1, 0, 3'(index)), random.payload()));
+    run_cycles(600);
+    blocked = 0;
+    for (int endpoint = 0; endpoint < 16; endpoint++)
+      for (int index = 0; index < board.pending[endpoint].size(); index++)
+        if (board.pending[endpoint][index].source == 2 * 1 || board.pending[endpoint][index].source == 2 * 6)
+          blocked++;
+    if (blocked != 0)
+      bench_error($sformatf("cycle %0d: %0d fork copies from north1 and north6 still wait while the streams run", cycle, blocked));
+    foreach (fork_tiles[tile])
+      if (send_queue[2 * fork_tiles[tile]].size() == 0 || send_queue[2 * (8 + fork_tiles[tile])].size() == 0)
+        bench_error("the streams ended before the forks were checked");
+    wait_idle("fork reservation", 6000);
+    for (int endpoint = 0; endpoint < 16; endpoint++) begin
+      grant_period[endpoint] = 1;
+      grant_phase[endpoint] = 0;
+      accept_period[endpoint] = 1;
+    end
+
+    case_begin("fork reservation at the center against two unicast streams");
+    grant_period[9] = 2;
+    grant_phase[9] = 0;
+    accept_period[9] = 2;
+    grant_period[14] = 2;
+    grant_phase[14] = 1;
+    accept_period[14] = 2;
+    for (int index = 0; index < 500; index++) begin
+      queue_flit(2, make_flit(1'b0, mask_head(8'b0100_0000, 0, 1, 0, 3'(index)), random.payload()));
+      queue_flit(5, make_flit(1'b0, mask_head(8'b0000_0010, 0, 1, 0, 3'(index)), random.payload()));
+    end
+    run_cycles(100);
+    for (int index = 0; index < 10; index++)
+      noc_queue.push_back(make_flit(1'b0, mask_head(8'b0100_0010, 0, 1, 0, 3'(index)), random.payload()));
     run_cycles(700);
     blocked = 0;
     for (int endpoint = 0; endpoint < 16; endpoint++)
       for (int index = 0; index < board.pending[endpoint].size(); index++)
-        if (board.pending[endpoint][index].source == 2 * 1)
+        if (board.pending[endpoint][index].source == 2 * ENDPOINT_NOC)
           blocked++;
     if (blocked != 0)
-      bench_error($sformatf("cycle %0d: %0d fork copies from north1 still wait while the streams run", cycle, blocked));
-    if (send_queue[2 * 2].size() == 0 || send_queue[2 * 10].size() == 0)
-      bench_error("the streams ended before the forks were checked");
-    wait_idle("fork reservation", 4000);
-    grant_period[2] = 1;
-    accept_period[2] = 1;
-    grant_period[10] = 1;
-    accept_period[10] = 1;
+      bench_error($sformatf("cycle %0d: %0d fork copies from the NoC still wait while the streams run", cycle, blocked));
+    if (send_queue[2 * 2].size() == 0 || send_queue[2 * 5].size() == 0)
+      bench_error("the streams ended before the center forks were checked");
+    wait_idle("center fork reservation", 4000);
+    grant_period[9] = 1;
+    accept_period[9] = 1;
+    grant_period[14] = 1;
+    grant_phase[14] = 0;
+    accept_period[14] = 1;
+
+    case_begin("round robin between the two channels of every engine and memory-tile input toward a slow port");
+    for (int tile = 0; tile < 8; tile++) begin
+      set_entry(tile, 30, 4'b0000, 4'b0000, NORTH, 1'b0);
+      set_entry(tile, 31, 4'b0000, 4'b0000, SOUTH, 1'b0);
+    end
+    config_fence("share tables");
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int tile = 0; tile < 8; tile++) begin
+        sink = (direction == 0) ? tile : 8 + tile;
+        source = (direction == 0) ? 8 + tile : tile;
+        accept_period[sink] = 2;
+        for (int index = 0; index < 100; index++) begin
+          queue_flit(source, make_flit(1'b0, mask_head(8'(1 << tile), direction == 0, direction == 1, 0, 3'(index)),
+                                       random.payload()));
+          queue_flit(source, make_flit(1'b1, group_head(30 + direction, 8'(index)), random.payload()));
+        end
+      end
+      run_cycles(80);
+      board.clear_counts();
+      run_cycles(200);
+      for (int tile = 0; tile < 8; tile++) begin
+        sink = (direction == 0) ? tile : 8 + tile;
+        source = (direction == 0) ? 8 + tile : tile;
+        lowest = board.delivered_from[sink][2 * source];
+        if (board.delivered_from[sink][2 * source + 1] < lowest)
+          lowest = board.delivered_from[sink][2 * source + 1];
+        if (lowest < 30)
+          bench_error($sformatf("%s gives one of its inputs only %0d of %0d flits in 200 cycles",
+                                scoreboard::endpoint_name(sink), lowest, board.delivered_at[sink]));
+      end
+      wait_idle("input share", 4000);
+      for (int endpoint = 0; endpoint < 16; endpoint++)
+        accept_period[endpoint] = 1;
+    end
 
     case_begin("reduction flits from the NoC behind the forward flits they wait on");
     set_entry(3, 60, 4'b0000, 4'b0100, EAST, 1'b0);

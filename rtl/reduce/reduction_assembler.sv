@@ -41,9 +41,11 @@ module reduction_assembler #(
         sum[32*word +: 32] = partial[word];
       end
     end
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (position_lane[lane] < 3'd4) begin
-        sum[32*position_lane[lane] +: 32] = lane_sum[lane];
+    for (int word = 0; word < 4; word++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (position_lane[lane] == 3'(word)) begin
+          sum[32*word +: 32] = lane_sum[lane];
+        end
       end
     end
   end

@@ -597,11 +597,14 @@ module switch_core #(
   end
 
   // output registers
+  // a flit granted in the last cycle before far_up fell is dropped here,
+  // because it would reach a neighbor in the first cycle after a three-cycle
+  // reset, on a credit that the neighbor has cleared.
   for (genvar port = 0; port < PORTS; port++) begin : g_output
     link_output u_link_output (
       .clock(clock),
       .reset(reset),
-      .load_valid(crossbar_valid[port]),
+      .load_valid(crossbar_valid[port] & far_up[port]),
       .load_vc(crossbar_channel[port]),
       .load_head(crossbar_head[port]),
       .load_data(crossbar_data[port]),
