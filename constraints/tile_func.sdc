@@ -12,29 +12,35 @@ set_timing_derate -late 1.05 -net_delay
 # functional mode holds the scan muxes and the clock gates' test pins off
 set_case_analysis 0 [get_ports scan_en]
 
-# port drive and load
+# port drive, load and slew
+# outputs get a slew limit because the load here is less than the row puts on
+# them, and repair would otherwise leave weak drivers at the pins
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+set_max_transition 40 [all_outputs]
 
 # engine column (north)
+# inputs from the row's port buffers change no sooner than the 5 ps that the
+# buffer and the margin wire take at FF, here and at the other row ports
 set_input_delay -clock core_clk -max 315 [get_ports north_* -filter "direction == input"]
-set_input_delay -clock core_clk -min 0 [get_ports north_* -filter "direction == input"]
+set_input_delay -clock core_clk -min 5 [get_ports north_* -filter "direction == input"]
 set_output_delay -clock core_clk -max 315 [get_ports north_* -filter "direction == output"]
 set_output_delay -clock core_clk -min 0 [get_ports north_* -filter "direction == output"]
 
 # memory tile (south)
 set_input_delay -clock core_clk -max 355 [get_ports south_* -filter "direction == input"]
-set_input_delay -clock core_clk -min 0 [get_ports south_* -filter "direction == input"]
+set_input_delay -clock core_clk -min 5 [get_ports south_* -filter "direction == input"]
 set_output_delay -clock core_clk -max 355 [get_ports south_* -filter "direction == output"]
 set_output_delay -clock core_clk -min 0 [get_ports south_* -filter "direction == output"]
 
 # links to the neighboring blocks (west, east)
-# the negative minimum output delay holds each link output for 40 ps after the
-# clock pin, which covers the skew and unshared variation between adjacent blocks
+# each block holds its link outputs for 120 ps after its clock pin (the
+# minimum output delay and the hold uncertainty), and the far block's pin may
+# be 40 ps later, so a link input changes no sooner than 80 ps after the pin
 set_input_delay -clock core_clk -max 345 [get_ports {west_* east_*} -filter "direction == input"]
-set_input_delay -clock core_clk -min 0 [get_ports {west_* east_*} -filter "direction == input"]
+set_input_delay -clock core_clk -min 80 [get_ports {west_* east_*} -filter "direction == input"]
 set_output_delay -clock core_clk -max 345 [get_ports {west_* east_*} -filter "direction == output"]
-set_output_delay -clock core_clk -min -40 [get_ports {west_* east_*} -filter "direction == output"]
+set_output_delay -clock core_clk -min -112 [get_ports {west_* east_*} -filter "direction == output"]
 
 # column strap, tied at the row
 set_input_delay -clock core_clk 0 [get_ports col_id]
@@ -47,6 +53,6 @@ set_false_path -hold -from [get_ports core_rst_n]
 
 # scan chains
 set_input_delay -clock core_clk -max 355 [get_ports scan_in]
-set_input_delay -clock core_clk -min 0 [get_ports scan_in]
+set_input_delay -clock core_clk -min 5 [get_ports scan_in]
 set_output_delay -clock core_clk -max 355 [get_ports scan_out]
 set_output_delay -clock core_clk -min 0 [get_ports scan_out]

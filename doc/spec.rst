@@ -466,10 +466,9 @@ Every port delay is measured from the clock pin of the block that the port
 serves. The row has no registers of its own, and its constraints give each
 port group the clock pin of its block as the reference (``u_tile_i/core_clk``
 for north{i} and south{i}, ``u_center/noc_clk`` for the chip NoC). The
-insertion delay of the row's tree therefore stays outside every budget. Each
-block places its port registers on a short branch of its own tree, at most
-60 ps from its clock pin at SS, and its budgets are judged against that pin
-and not against the mean register arrival.
+insertion delay of the row's tree therefore stays outside every budget, and
+each block's budgets are judged against its clock pin and not against the
+mean register arrival.
 
 Between a row port and the block pin the row spends one port buffer and the
 wire across its margin. A port buffer (BUFx2 driving the port load, or the
@@ -486,17 +485,99 @@ scan (shift)   either     2000 ps       50 ps       2050 ps
 
 Each figure applies to inputs and to outputs. The south share is the larger
 one because the south margin (4.59 um) is wider than the north margin
-(1.62 um). The minimum delays are 0 ps at the row and at the blocks. The
-row's buffers only add delay, and a block that holds 0 ps also holds the
-row's bound.
+(1.62 um). Every block output is held to a slew of 40 ps at SS. The
+constraints load an output with 5 fF, less than the row's wire and port
+buffer, and without the limit a weak driver would pass.
 
-A block keeps what is left of the cycle after its budget and the setup
-uncertainty of 20 ps. At the tile, north ports keep 680 - 20 - 315 = 345 ps
-and south ports 305 ps. An output needs about 160 ps of that: 60 ps to the
-port register, 50 ps from clock to output (DFFHQNx1 in LVT at SS with the
-late derate) and one output buffer. An input needs one input buffer and the
-setup time, about 65 ps. The center's NoC ports keep 1000 - 20 - 550 =
-430 ps.
+Port registers
+~~~~~~~~~~~~~~
+
+A port register takes its data from an input pin, or drives an output pin,
+with no logic between them. Layout places each one beside its own pin, in a
+band along the edge of the block, and clocks all of them from a branch of
+their own. The branch starts at a buffer beside the clock pin and is built as
+a balanced tree apart from the main tree, so that the port registers of a
+block are clocked within about 20 ps of each other. The center has one such
+branch for core_clk and one for noc_clk. Each output register of a link holds
+the complement of its pin, so that the inverted output of the kit's scan flop
+drives the pin with no inverter between them.
+
+Clock arrivals after routing, from the clock pin:
+
+====================== ================== ==================
+registers              SS, late derate    FF, early derate
+====================== ================== ==================
+tile, port branch      190 to 199 ps      95 to 102 ps
+tile, main tree        217 to 283 ps      109 to 139 ps
+center, port branch    156 to 173 ps      79 to 93 ps
+center, main tree      224 to 268 ps      111 to 133 ps
+center, NoC branch     151 to 157 ps      76 to 81 ps
+center, NoC main tree  210 to 228 ps      99 to 111 ps
+====================== ================== ==================
+
+The plan put the port registers within 60 ps of the clock pin. A branch that
+reaches every edge cannot meet that at SS. The farthest port registers of a
+tile lie about 160 um from its clock pin, at the middle of the south edge,
+and the pin's driver, three levels of clock buffers and that wire take 160
+to 200 ps. The outputs meet their budgets with the branch as built. A block
+keeps what is left of the cycle after its budget and the setup uncertainty
+of 20 ps, and an output spends it on the branch, the clock-to-output delay of
+its register and the wire to the pin.
+
+============ ============= ==================================
+interface    block keeps   worst output slack after routing
+============ ============= ==================================
+north        345 ps        18 ps (tile)
+south        305 ps        16 ps (tile)
+links        315 ps        17 ps (tile), 15 ps (center)
+chip NoC     430 ps        75 ps (center)
+============ ============= ==================================
+
+Sign-off also holds every port register to within 5% of the period (34 ps)
+of the mean clock arrival of all registers of its block, at every corner.
+The core_clk branches are 60 to 90 ps ahead of that mean at SS and the NoC
+branch about 50 ps, so this check is open. Moving the branches into the
+window costs the outputs 35 to 60 ps, which they do not have while the main
+tree's mean arrival at SS is about 250 ps.
+
+Minimum delays
+~~~~~~~~~~~~~~
+
+The minimum delays say how soon after the clock pin an input can change.
+Because the port registers are clocked well after the pin, the minimum input
+delays decide how much hold buffering the inputs need, and each is taken from
+what drives the input.
+
+A link input is driven by an output register of the neighboring block, on
+that block's port branch. Each block holds its link outputs for 120 ps after
+its own clock pin, which its minimum output delay of -112 ps and the hold
+uncertainty of 8 ps enforce. After routing, the earliest link output of
+either block changes 131 ps after its pin at FF, so the bound costs no
+buffers. The channel wire adds nothing that can be counted on, and the clock
+pin of the receiving block can be up to 40 ps later than the sender's (20 ps
+of skew between adjacent blocks and the variation of the part of the row's
+tree that the two branches do not share). A link input therefore changes no
+sooner than 80 ps after the receiving block's pin.
+
+The north, south and chip NoC inputs are driven through the row's port
+buffers. The row's sign-off limits let a neighbor change its outputs as early
+as the block's clock pin (a minimum delay of 0 ps at the row port), and the port
+buffer and the wire across the margin add at least 5 ps at FF. That is the
+minimum input delay at the block, and the scan inputs take the same figure.
+The strap col_id is tied at the row and is timed as an input that arrives
+with the clock edge (0 ps).
+
+================= ================ =================
+interface         minimum input    minimum output
+================= ================ =================
+north, south      5 ps             0 ps
+links             80 ps            -112 ps
+chip NoC          5 ps             0 ps
+scan              5 ps             0 ps
+================= ================ =================
+
+Each minimum is the figure at FF, where it binds, because a constraint gives
+one number for both corners.
 
 Links between blocks are registered at both ends and cross a 5.4 um channel
 without a buffer. The cycle less the setup uncertainty is 660 ps. The channel
@@ -508,23 +589,14 @@ link constraint                value
 ============================== ==========================================
 output delay, maximum          345 ps (the sender keeps 315 ps)
 input delay, maximum           345 ps (the receiver keeps 315 ps)
-output delay, minimum          -40 ps
-input delay, minimum           0 ps
 ============================== ==========================================
 
-The negative minimum output delay makes the sender hold each link output for
-48 ps after its clock pin (40 ps and the hold uncertainty of 8 ps). The
-receiver then takes its input at 0 ps even when its clock pin is up to 48 ps
-late at the fast corner. This covers the skew between adjacent blocks and the
-variation of the part of the tree that their branches do not share.
-
-The strap col_id is tied at the row and is timed as an input that arrives
-with the clock edge (0 ps). The resets core_rst_n and noc_rst_n are
-asynchronous. Each is bounded to 680 ps from its port with no hold check.
-The paths between core_clk and noc_clk in the bridge are bounded to 680 ps in
-both directions with no hold check. In func mode the scan ports carry the
-south budget (305 ps at the row, 355 ps at the blocks), which the scan muxes
-never use because scan_en is held low.
+The resets core_rst_n and noc_rst_n are asynchronous. Each is bounded to
+680 ps from its port with no hold check. The paths between core_clk and
+noc_clk in the bridge are bounded to 680 ps in both directions with no hold
+check. In func mode the scan ports carry the south budget (305 ps at the row,
+355 ps at the blocks), which the scan muxes never use because scan_en is held
+low.
 
 Constraint files
 ~~~~~~~~~~~~~~~~

@@ -17,6 +17,7 @@ set south_pins {
 }
 set north_pins {}
 set south_pin_pitch 0.144
+set port_clock_pins {core_clk noc_clk}
 
 # the bridge and the links meet in the middle of the south half, where the
 # horizontal layers overflowed at the common density

@@ -2,10 +2,10 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level.tcl
 
-load_stage place
+load_stage place $timing_corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 source $::env(FLOW_DIR)/port_clock.tcl
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -13,13 +13,11 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
 
+# repair
 estimate_parasitics -placement
-puts [format "before repair: wns %.1f ps, hold wns %.1f ps" \
+puts [format "before repair: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-check_placement
+repair_setup_and_hold
 
 estimate_parasitics -placement
 report_stage clock

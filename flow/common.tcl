@@ -1,10 +1,19 @@
-proc read_libraries {} {
+proc read_libraries {{corners slow}} {
   read_lef $::tech_lef
   foreach lef $::cell_lefs {
     read_lef $lef
   }
-  foreach lib $::slow_libs {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [dict get $::corner_libs $corners] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [dict get $::corner_libs $corner] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 
@@ -15,16 +24,22 @@ proc read_constraints {} {
   set_timing_derate -late $::derate_late
   set_timing_derate -early $::derate_early
   set_dont_use $::dont_use
-
-  # The constraints load each output with less than the row puts on it and
-  # set no slew limit there, so repair would leave weak drivers at the pins.
-  set_max_transition $::output_max_transition [all_outputs]
 }
 
-proc load_stage {stage} {
-  read_libraries
+proc load_stage {stage {corners slow}} {
+  read_libraries $corners
   read_db $::results/$stage/layout.odb
   read_constraints
+}
+
+# setup first, then hold with the padding cells that the hold settings allow
+proc repair_setup_and_hold {} {
+  repair_timing -setup -setup_margin $::setup_margin
+  set_dont_use $::hold_dont_use
+  repair_timing -hold -hold_margin $::hold_margin
+  unset_dont_use $::hold_dont_use
+  set_dont_use $::dont_use
+  detailed_placement
 }
 
 proc save_stage {stage} {
@@ -57,6 +72,9 @@ proc core_utilization {} {
   set area 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+      continue
+    }
     if {[$master getType] eq "CORE" || [string match CORE_* [$master getType]]} {
       set area [expr {$area + [$master getWidth] * [$master getHeight]}]
     }
@@ -81,17 +99,113 @@ proc slvt_share {} {
   return [expr {$total ? double($slvt) / $total : 0}]
 }
 
-# worst paths for the rtl owners
-proc report_stage {stage} {
-  set report $::results/$stage/$stage.rpt
-  set out [open $report w]
-  puts $out "stage $stage of $::design"
-  puts $out [format "wns %.1f ps" [sta::worst_slack -max]]
-  puts $out [format "tns %.1f ps" [sta::total_negative_slack -max]]
-  puts $out [format "hold wns %.1f ps" [sta::worst_slack -min]]
-  puts $out [format "utilization %.1f%%" [expr {100 * [core_utilization]}]]
-  puts $out [format "instances %d" [llength [[ord::get_db_block] getInsts]]]
-  puts $out [format "slvt share %.1f%%" [expr {100 * [slvt_share]}]]
+proc read_file {path} {
+  set in [open $path]
+  set text [read $in]
+  close $in
+  return $text
+}
+
+proc count_matches {file pattern} {
+  return [regexp -all -line $pattern [read_file $file]]
+}
+
+# signal nets with no wire, after detailed routing
+proc unrouted_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# overflow of a global route, from its congestion report
+proc route_overflow {file} {
+  set total 0
+  foreach {match tracks} [regexp -all -inline {congestion:(\d+)} [read_file $file]] {
+    incr total $tracks
+  }
+  return $total
+}
+
+# The stage report opens with one "name value" line for each figure that CI
+# gates on, up to the first blank line. A check that cannot run leaves its
+# value as "failed". The worst paths follow for the rtl owners.
+proc report_stage {stage {routing {}}} {
+  set dir $::results/$stage
+  set fields [list level $::level stage $stage]
+
+  foreach {name min_max} {setup_wns_ps max hold_wns_ps min} {
+    lappend fields $name [format %.1f [sta::worst_slack -$min_max]]
+  }
+  lappend fields setup_tns_ps [format %.1f [sta::total_negative_slack -max]]
+  foreach corner [sta::corners] {
+    set name [$corner name]
+    if {[catch {format %.1f [sta::worst_slack -min -corner $name]} value]} {
+      set value failed
+    }
+    lappend fields hold_wns_${name}_ps $value
+  }
+
+  check_setup -verbose -unconstrained_endpoints > $dir/unconstrained.rpt
+  set unconstrained 0
+  regexp {There (?:is|are) (\d+) unconstrained endpoint} [read_file $dir/unconstrained.rpt] \
+    match unconstrained
+  lappend fields unconstrained_endpoints $unconstrained
+
+  file delete $dir/placement.rpt
+  if {[catch {check_placement -verbose -report_file_name $dir/placement.rpt}]} {
+    set errors failed
+    if {[file exists $dir/placement.rpt]} {
+      set errors [expr {max(1, [count_matches $dir/placement.rpt {\S}])}]
+    }
+  } else {
+    set errors 0
+  }
+  lappend fields placement_errors $errors
+
+  foreach net {VDD VSS} {
+    file delete $dir/power_$net.rpt
+    if {[catch {check_power_grid -net $net -error_file $dir/power_$net.rpt}]} {
+      set faults failed
+      if {[file exists $dir/power_$net.rpt]} {
+        set faults [expr {max(1, [count_matches $dir/power_$net.rpt {violation type}])}]
+      }
+    } else {
+      set faults 0
+    }
+    lappend fields unconnected_[string tolower $net] $faults
+  }
+
+  if {[dict exists $routing congestion]} {
+    set file [dict get $routing congestion]
+    lappend fields overflow [expr {[file exists $file] ? [route_overflow $file] : "failed"}]
+  }
+  if {[dict exists $routing drc]} {
+    set file [dict get $routing drc]
+    lappend fields unrouted_nets [unrouted_nets]
+    lappend fields drc_violations \
+      [expr {[file exists $file] ? [count_matches $file {^\s*violation type}] : "failed"}]
+  }
+
+  lappend fields utilization_pct [format %.1f [expr {100 * [core_utilization]}]]
+  lappend fields instances [llength [[ord::get_db_block] getInsts]]
+  lappend fields slvt_pct [format %.1f [expr {100 * [slvt_share]}]]
+  lappend fields hold_buffers [llength [lsearch -all -glob \
+    [lmap inst [[ord::get_db_block] getInsts] {$inst getName}] hold*]]
+
+  set out [open $dir/$stage.rpt w]
+  foreach {name value} $fields {
+    puts $out "$name $value"
+  }
   puts $out ""
   puts $out [format "%-8s %-5s %-60s %s" slack cells startpoint endpoint]
   foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 30 \
@@ -119,9 +233,11 @@ proc report_stage {stage} {
   }
   close $out
   report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
-    -format full_clock_expanded > $::results/$stage/paths.rpt
+    -format full_clock_expanded > $dir/paths.rpt
+  report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
+    -format full_clock_expanded > $dir/hold_paths.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > $::results/$stage/drv.rpt
+    > $dir/drv.rpt
 }
 
 proc side_of_box {box} {

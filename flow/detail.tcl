@@ -2,27 +2,27 @@ source $::env(FLOW_DIR)/settings.tcl
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/$level.tcl
 
-load_stage clock
+load_stage clock $timing_corners
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 
+# repair on global routes
 global_route
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
+repair_setup_and_hold
 
 # fill and decap go in ahead of the router, which then routes around them
 filler_placement $filler_cells
 global_connect
-global_route
+set congestion $results/detail/congestion.rpt
+close [open $congestion w]
+global_route -congestion_report_file $congestion
 
+set drc $results/detail/drc.rpt
+file delete $drc
 lassign [split $signal_layers -] bottom top
-detailed_route -output_drc $results/detail/drc.rpt -bottom_routing_layer $bottom \
-  -top_routing_layer $top -verbose 1
-
-check_placement
+detailed_route -output_drc $drc -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
 
 save_stage detail
 file copy -force $results/detail/layout.def $results/final.def
@@ -30,4 +30,4 @@ file copy -force $results/detail/layout.def $results/final.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/detail/layout.spef
 read_spef $results/detail/layout.spef
-report_stage detail
+report_stage detail [list congestion $congestion drc $drc]

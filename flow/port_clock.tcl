@@ -1,64 +1,34 @@
-# port registers leave the tree for a short branch from the clock pin, with
-# a driver half way to each side and a leaf for each cluster, because the
-# port budgets count from the clock pin and leave no room for the tree's
-# insertion delay
+# port registers leave the tree for a branch of their own, which starts at a
+# buffer beside the clock pin, because the port budgets count from that pin
+# and leave no room for the insertion delay of the whole tree
 source $::env(FLOW_DIR)/port_registers.tcl
 
-proc centroid {insts} {
-  set sum_x 0
-  set sum_y 0
-  foreach inst $insts {
-    lassign [$inst getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set count [llength $insts]
-  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set db [ord::get_db]
-set root [[$block findBTerm $port_clock_pin] getNet]
+set entry_master [$db findMaster $port_clock_entry]
 
-set registers [port_registers $block]
-
-set clock_pin [[$block findBTerm $port_clock_pin] getBBox]
-set pin_x [expr {([$clock_pin xMin] + [$clock_pin xMax]) / 2}]
-set side_master [$db findMaster $port_clock_driver]
-set leaf_master [$db findMaster $port_clock_leaf]
-set moved 0
-dict for {side group} $registers {
-  lassign [centroid [dict values $group]] center_x center_y
-  set driver [odb::dbInst_create $block $side_master port_clock_$side]
-  $driver setLocation [expr {($pin_x + $center_x) / 2}] [expr {$center_y / 2}]
-  $driver setPlacementStatus PLACED
-  [$driver findITerm A] connect $root
-  set side_net [odb::dbNet_create $block port_clock_$side]
-  $side_net setSigType CLOCK
-  [$driver findITerm Y] connect $side_net
-
-  set axis [expr {$side eq "west" || $side eq "east" ? 1 : 0}]
-  set ordered [lsort -integer -index 0 [lmap inst [dict values $group] {
-    list [lindex [$inst getLocation] $axis] $inst}]]
-  set index 0
-  for {set first 0} {$first < [llength $ordered]} {incr first $port_clock_cluster} {
-    set cluster [lrange $ordered $first [expr {$first + $port_clock_cluster - 1}]]
-    set leaf [odb::dbInst_create $block $leaf_master port_clock_${side}_$index]
-    $leaf setLocation {*}[centroid [lmap entry $cluster {lindex $entry 1}]]
-    $leaf setPlacementStatus PLACED
-    [$leaf findITerm A] connect $side_net
-    set leaf_net [odb::dbNet_create $block port_clock_${side}_$index]
-    $leaf_net setSigType CLOCK
-    [$leaf findITerm Y] connect $leaf_net
-    foreach entry $cluster {
-      set clock [[lindex $entry 1] findITerm CLK]
-      $clock disconnect
-      $clock connect $leaf_net
-      incr moved
-    }
-    incr index
+set branches {}
+dict for {key registers} [port_registers $block] {
+  set clock [lindex $key 0]
+  if {![dict exists $branches $clock]} {
+    set pin [$block findBTerm $clock]
+    set box [$pin getBBox]
+    set entry [odb::dbInst_create $block $entry_master port_clock_entry_$clock]
+    $entry setLocation [$box xMin] [expr {[$box yMax] + 2 * round($row_height * [$block getDbUnitsPerMicron])}]
+    $entry setPlacementStatus PLACED
+    [$entry findITerm A] connect [$pin getNet]
+    set net [odb::dbNet_create $block port_clock_$clock]
+    $net setSigType CLOCK
+    [$entry findITerm Y] connect $net
+    dict set branches $clock $net
   }
+  set net [dict get $branches $clock]
+  foreach inst [dict values $registers] {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  puts "port clock branch $clock: [dict size $registers] registers on the [lindex $key 1] side"
 }
 
 # tree buffers left without loads
@@ -81,4 +51,7 @@ while {$again} {
     }
   }
 }
-puts "port clock branch: $moved registers on [dict size $registers] sides, $removed tree buffers removed"
+puts "port clock: $removed tree buffers removed"
+
+clock_tree_synthesis -clk_nets [lmap net [dict values $branches] {$net getName}] \
+  -buf_list $port_clock_buffers

@@ -41,7 +41,8 @@ proc output_register {net depth} {
   return ""
 }
 
-# ungated port registers by side
+# ungated port registers, by clock and side; the pin that each serves is kept
+# in ::port_register_pin
 proc port_registers {block} {
   set registers {}
   foreach bterm [$block getBTerms] {
@@ -57,22 +58,22 @@ proc port_registers {block} {
       continue
     }
     set side [side_of_box [$bterm getBBox]]
-    if {[$bterm getIoType] eq "INPUT" && $::port_clock_inputs} {
+    if {[$bterm getIoType] eq "INPUT"} {
       set found [input_registers $net 8]
-    } elseif {[$bterm getIoType] eq "OUTPUT" && $::port_clock_outputs} {
-      set found [output_register $net 8]
     } else {
-      set found {}
+      set found [output_register $net 8]
     }
     foreach inst $found {
-      if {[clock_source [$inst findITerm CLK]] ne $::port_clock_pin} {
+      set clock [clock_source [$inst findITerm CLK]]
+      if {$clock ni $::port_clock_pins} {
         continue
       }
       set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
       if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
         continue
       }
-      dict set registers $side [$inst getName] $inst
+      dict set registers [list $clock $side] [$inst getName] $inst
+      dict set ::port_register_pin [$inst getName] $bterm
     }
   }
   return $registers

@@ -10,15 +10,21 @@ set cell_lefs [list \
   $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
-set slow_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    lappend slow_libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+set corner_libs {}
+foreach {corner process} {slow SS fast FF} {
+  set libs {}
+  foreach vt {RVT LVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      lappend libs [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_${date}.lib*]
+    }
   }
-  lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  dict set corner_libs $corner $libs
 }
+set timing_corners {slow fast}
 set site asap7sc7p5t
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# repair may size scan flops within their positive-edge family, so that a
+# port register can drive its pin harder
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
 
 # floorplan
@@ -83,23 +89,27 @@ set place_density 0.74
 set derate_late 1.05
 set derate_early 0.95
 set max_fanout 24
-set output_max_transition 40
 set setup_margin 0.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
-set hold_margin 5.0
 
-# input registers stay on the tree, because an early input register breaks
-# hold on its short paths into the buffers
-set port_clock_pin core_clk
+# hold repair
+# Hold repair pads with LVT cells alone. Padding sized at FF in RVT is about
+# 3.4 times as slow at SS, against 2 times for the LVT clock tree, and it took
+# the setup budget of the north, south and scan inputs.
+set hold_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+# the margin leaves room for flat timing of the row, which reads hold inside
+# a block a few ps worse than the block alone
+set hold_margin 10.0
+
+# port registers
+set port_clock_pins {core_clk}
 set port_clock_ports {*_rx_* *_tx_* scan_out*}
-set port_clock_inputs 0
-set port_clock_outputs 1
-set port_clock_driver BUFx24_ASAP7_75t_L
-set port_clock_leaf BUFx12f_ASAP7_75t_L
-set port_clock_cluster 12
+set port_clock_entry BUFx12f_ASAP7_75t_L
+set port_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set port_band_density 0.6
 
 # routing
 set layer_adjustment 0.25

@@ -60,3 +60,7 @@ name = "switch_tile"
 
 [[macro]]
 name = "switch_center"
+
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper of the kit's clock-gate cell, whose only mutable points are the cell's pins. Its test enable acts only in scan shift, which no functional run drives."

@@ -16,20 +16,20 @@ sdc = ["constraints/tile_shift.sdc"]
 
 [[timing.port]]
 name = ["north_*"]
-input_ns = [0.0, 0.315]
+input_ns = [0.005, 0.315]
 output_ns = [0.0, 0.315]
 against = "pin"
 
 [[timing.port]]
 name = ["south_*"]
-input_ns = [0.0, 0.355]
+input_ns = [0.005, 0.355]
 output_ns = [0.0, 0.355]
 against = "pin"
 
 [[timing.port]]
 name = ["west_*", "east_*"]
-input_ns = [0.0, 0.345]
-output_ns = [-0.040, 0.345]
+input_ns = [0.080, 0.345]
+output_ns = [-0.112, 0.345]
 against = "pin"
 
 [[timing.port]]
@@ -40,14 +40,14 @@ against = "pin"
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.355]
+input_ns = [0.005, 0.355]
 output_ns = [0.0, 0.355]
 against = "pin"
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["shift"]
-input_ns = [0.0, 2.050]
+input_ns = [0.005, 2.050]
 output_ns = [0.0, 2.050]
 against = "pin"
 
@@ -58,4 +58,4 @@ load_ff = 5.0
 
 [[mutants.keep]]
 module = "clock_gate"
-reason = "the wrapper of the kit's clock-gate cell, which has no logic of its own to mutate"
+reason = "the wrapper of the kit's clock-gate cell, whose only mutable points are the cell's pins. Its test enable acts only in scan shift, which no functional run drives."
