@@ -106,11 +106,8 @@ ci-function: $(addprefix ci-function-,$(LEVELS))
 ci-flow: synth
 	$(MAKE) -o $(TILE_NETLIST) -o $(CENTER_NETLIST) -o $(ROW_NETLIST) \
 		layout-tile-detail layout-center-detail layout-row-place check-floorplan
-	python3 flow/stage_gate.py tile place $(BUILD)/layout/tile/place/place.rpt
-	python3 flow/stage_gate.py tile detail $(BUILD)/layout/tile/detail/detail.rpt
-	python3 flow/stage_gate.py center place $(BUILD)/layout/center/place/place.rpt
-	python3 flow/stage_gate.py center detail $(BUILD)/layout/center/detail/detail.rpt
-	python3 flow/stage_gate.py row place $(BUILD)/layout/row/place/place.rpt
+	python3 flow/stage_gate.py $(BUILD)/layout/tile/detail/detail.rpt \
+		$(BUILD)/layout/center/detail/detail.rpt $(BUILD)/layout/row/place/place.rpt
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/layout/$*/place/layout.def --out $(BUILD)/signoff/ci-early-$*

@@ -9,6 +9,13 @@ their branches in one cycle and joins reduction flits through FP32 adder
 lanes. The design is specified in [doc/spec.rst](doc/spec.rst) and its ports
 and registers in [doc/interface.rst](doc/interface.rst).
 
+![the routed tile](doc/pictures/tile.png)
+
+The routed tile, 163.9 um by 80.2 um: input buffers of the west port in
+green, east in yellow, north in cyan and south in magenta, allocator,
+crossbar and output registers in red, reduction lanes in blue, configuration
+and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row.png).
+
 ## Status
 
 The design is **not signed off**. The RTL, the reference model and the
