@@ -89,6 +89,10 @@ block is out of reset, and links the credit state of the two sides:
   had granted and that were not used. Flits already held in a receiver's
   buffers stay and are delivered.
 * A receiver that is reset empties its buffers.
+* A flit granted toward a port whose far side's ``up`` falls before the flit
+  reaches the output register is dropped there. It would otherwise reach a
+  neighbor that left a three-cycle reset on a credit that the neighbor has
+  cleared.
 
 So a link is safe for any order in which its two sides leave reset, and for a
 reset of either side alone. A flit is only taken from a port whose ``up`` is

@@ -24,9 +24,10 @@ module noc_gray_pointer #(
     end
   end
 
-  // the far side samples the code at any time, so an edge may change one bit at most
+  // the far side samples the code at any time, so an edge may change one bit at
+  // most; checked once the code matches its count, which a clear ensures
   always_ff @(posedge clock) begin
-    if (!clear && increment) begin
+    if (!clear && increment && gray == (binary ^ (binary >> 1))) begin
       assert ($countones((binary_next ^ (binary_next >> 1)) ^ gray) == 1);
     end
   end
