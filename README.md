@@ -18,26 +18,37 @@ and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the
-testbench exist at full size, and every level is placed on its floorplan.
-Clock trees and global routing run on the tile and the center; detailed
-routing, GDS and the full sign-off have not run yet. Open items stand in
-[signoff/pending](signoff/pending).
+The design is **not signed off**: the full sign-off command has not run on
+any level yet. The RTL, the reference model, the testbench and the protocol
+models exist at full size. At every level the sign-off command's design,
+bench and mutants checks pass, and coverage reaches 100% of lines and over
+99.6% of branches. The tile and the center are routed with no router
+violation and merged to GDS; the row has its clock tree and routing on the
+blocks' views. Open items stand in [signoff/pending](signoff/pending): the
+center's last 7.5 ps of setup and 0.1 ps of hold after routing, the row's
+length (1,560 um, 18 times its height, because both blocks are larger than
+planned), the row's ten unconstrained endpoints on placement-stage views, and
+the allocator's fairness between inputs that share an output. Figures below
+come from the CI rehearsal (commit 40fc4cc, an empty build folder) unless a
+row says otherwise; [runs/index.rst](runs/index.rst) has every run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 | bench sustained, RTL | 099d28b |
-| forward link rate (link_rate_pct) | 100 | 100 | bench sustained, RTL | 099d28b |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 | bench latency, RTL | 099d28b |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11 (LANES = 2) | bench latency, RTL | 099d28b |
-| tile cells (plan 38,000) | 76,000 | 42,856 | synthesis at SS, LANES = 2 | 099d28b |
-| center cells (plan 30,000) | 60,000 | 48,338 | synthesis at SS | 099d28b |
+| reduction throughput (reduce_rate_pct) | 100 | 100 | bench sustained, RTL | 40fc4cc |
+| forward link rate (link_rate_pct) | 100 | 100 | bench sustained, RTL | 40fc4cc |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 | bench latency, RTL | 40fc4cc |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11 (LANES = 2) | bench latency, RTL | 40fc4cc |
+| tile cells (plan 38,000) | 76,000 | 43,095 | synthesis at SS, LANES = 2 | 40fc4cc |
+| center cells (plan 30,000) | 60,000 | 48,452 | synthesis at SS | 40fc4cc |
 | row cells of its own (plan 1,000) | 1,000 | 2 ties (5,433 port buffers added in layout) | synthesis, layout-1 | 099d28b |
-| setup slack at placement, tile, SS | at least -34 ps | +28.7 ps | layout-1 | a9d0fcb |
-| setup slack at placement, center, SS | at least -34 ps | +22.9 ps | layout-1 | a9d0fcb |
-| setup slack after routing, tile / center, SS | at least 0 | -62.3 / -39.7 ps | layout-1 | a9d0fcb |
+| setup slack at placement, tile, SS | at least -34 ps | -0.5 ps | layout-2 (CI rehearsal) | 40fc4cc |
+| setup slack at placement, center, SS | at least -34 ps | +11.1 ps | layout-2 (CI rehearsal) | 40fc4cc |
+| setup slack after routing, tile / center, SS (flow's estimate) | at least 0 | +7.3 / -7.5 ps | layout-2 (CI rehearsal) | 40fc4cc |
+| hold slack after routing, tile / center, SS and FF (flow's estimate) | at least 0 | +6.8 / -0.1 ps | layout-2 (CI rehearsal) | 40fc4cc |
 | row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-1 | a9d0fcb |
-| SLVT share, tile / center | at most 28% | 15.1% / 9.2% | layout-1, placement | a9d0fcb |
+| SLVT share after routing, tile / center | at most 28% | 16.2% / 8.5% | layout-2 (CI rehearsal) | 40fc4cc |
+| mutants caught, tile / center / row (bars 26 of 30, 14 of 20) | pass | 27+18, 27+16, 26+15 | signoff --only mutants | 40fc4cc |
+| coverage, lines / branches | 90% / 90% | 100% / 99.6% or more at every level | signoff --only coverage | 40fc4cc |
 | static IR drop at 1.25 x virus power | 3% per rail | not run | | |
 
 ## Building
