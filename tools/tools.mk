@@ -44,3 +44,22 @@ lint-synth:
 	$(SYNTH) lint --rules chip --empty-blackboxes --ours $(LINT_DIR)/cells.v $(foreach top,$(LINT_TOPS),--top $(top)) $(RTL_SOURCES)
 
 .PHONY: lint-synth
+
+# the row testbench in the four-state simulator, every run of the sign-off list
+SIM_DIR := $(BUILD)/bench-sim
+
+bench-sim:
+	@mkdir -p $(SIM_DIR)
+	@python3 -c 'import json; print("\n".join(json.load(open("designs/row.json"))["bench"]["plusargs"]))' > $(SIM_DIR)/runs.txt
+	@failed=0; while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+		if $(SIM) sim --threads $(THREADS) -f tb/row_tb.f --top row_tb $$plusargs +period_ns=0.68 > "$(SIM_DIR)/$$name.log" 2>&1 \
+			&& grep -qx "BENCH PASS" "$(SIM_DIR)/$$name.log"; then \
+			echo "pass  $$plusargs"; \
+		else \
+			echo "FAIL  $$plusargs"; failed=1; \
+		fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	exit $$failed
+
+.PHONY: bench-sim
