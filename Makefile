@@ -114,7 +114,7 @@ ci-early-%:
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth ci-function ci-flow ci-early
+ci: lint-synth bench-sim ci-function ci-flow ci-early
 	@echo "ci passed"
 
 .PHONY: ci ci-function ci-flow ci-early

@@ -62,6 +62,7 @@ names with their versions. `build/` holds every result and is not committed.
 |---|---|
 | `make synth` | synthesizes the tile, the center and the row at SS |
 | `make bench` | runs the row testbench in Verilator, every run of the sign-off list |
+| `make bench-sim` | the same runs in the four-state simulator |
 | `make layout` | floorplan, power grid, scan, placement of every level and their pictures |
 | `make check-floorplan` | holds the placed blocks to the floorplan and scan rules |
 | `make model` | the Murphi protocol models (outside CI; needs Rumur) |
