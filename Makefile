@@ -104,8 +104,7 @@ ci-function-%:
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 ci-flow: synth
-	$(MAKE) -o $(TILE_NETLIST) -o $(CENTER_NETLIST) -o $(ROW_NETLIST) \
-		layout-tile-detail layout-center-detail layout-row-place check-floorplan
+	$(MAKE) layout-tile-detail layout-center-detail layout-row-place check-floorplan
 	python3 flow/stage_gate.py $(BUILD)/layout/tile/detail/detail.rpt \
 		$(BUILD)/layout/center/detail/detail.rpt $(BUILD)/layout/row/place/place.rpt
 
