@@ -511,12 +511,12 @@ Clock arrivals after routing, from the clock pin:
 ====================== ================== ==================
 registers              SS, late derate    FF, early derate
 ====================== ================== ==================
-tile, port branch      190 to 199 ps      95 to 102 ps
-tile, main tree        217 to 283 ps      109 to 139 ps
-center, port branch    156 to 173 ps      79 to 93 ps
-center, main tree      224 to 268 ps      111 to 133 ps
-center, NoC branch     151 to 157 ps      76 to 81 ps
-center, NoC main tree  210 to 228 ps      99 to 111 ps
+tile, port branch      188 to 199 ps      96 to 102 ps
+tile, main tree        237 to 279 ps      116 to 136 ps
+center, port branch    180 to 190 ps      94 to 101 ps
+center, main tree      251 to 289 ps      126 to 143 ps
+center, NoC branch     155 to 164 ps      78 to 85 ps
+center, NoC main tree  213 to 229 ps      98 to 111 ps
 ====================== ================== ==================
 
 The plan put the port registers within 60 ps of the clock pin. A branch that
@@ -531,10 +531,10 @@ its register and the wire to the pin.
 ============ ============= ==================================
 interface    block keeps   worst output slack after routing
 ============ ============= ==================================
-north        345 ps        18 ps (tile)
-south        305 ps        16 ps (tile)
-links        315 ps        17 ps (tile), 15 ps (center)
-chip NoC     430 ps        75 ps (center)
+north        345 ps        25 ps (tile)
+south        305 ps        18 ps (tile)
+links        315 ps        16 ps (tile), 20 ps (center)
+chip NoC     430 ps        68 ps (center)
 ============ ============= ==================================
 
 Sign-off also holds every port register to within 5% of the period (34 ps)
@@ -542,7 +542,7 @@ of the mean clock arrival of all registers of its block, at every corner.
 The core_clk branches are 60 to 90 ps ahead of that mean at SS and the NoC
 branch about 50 ps, so this check is open. Moving the branches into the
 window costs the outputs 35 to 60 ps, which they do not have while the main
-tree's mean arrival at SS is about 250 ps.
+tree's mean arrival at SS is 260 to 275 ps.
 
 Minimum delays
 ~~~~~~~~~~~~~~
@@ -556,7 +556,7 @@ A link input is driven by an output register of the neighboring block, on
 that block's port branch. Each block holds its link outputs for 120 ps after
 its own clock pin, which its minimum output delay of -112 ps and the hold
 uncertainty of 8 ps enforce. After routing, the earliest link output of
-either block changes 131 ps after its pin at FF, so the bound costs no
+either block changes 133 ps after its pin at FF, so the bound costs no
 buffers. The channel wire adds nothing that can be counted on, and the clock
 pin of the receiving block can be up to 40 ps later than the sender's (20 ps
 of skew between adjacent blocks and the variation of the part of the row's

@@ -7,13 +7,14 @@ set scan_chains {
   noc_clk {4}
 }
 
-# south edge, west to east; both clock pins sit in the middle of the NoC pins
+# south edge, west to east; both clock pins sit in the middle of the NoC pins,
+# and each core_clk chain has its scan pins on the side of its stripe
 set south_pins {
-  {core_rst_n scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+  {core_rst_n scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
   {noc_rx_*}
   {core_clk noc_clk}
   {noc_tx_*}
-  {noc_rst_n scan_in[4] scan_out*}
+  {noc_rst_n scan_in[2] scan_out[2] scan_in[3] scan_out[3] scan_in[4] scan_out[4]}
 }
 set north_pins {}
 set south_pin_pitch 0.144
