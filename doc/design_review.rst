@@ -44,7 +44,7 @@ First review
      - The row's port budgets were taken from the clock port and missed the blocks' tree insertion.
      - high
      - The row SDC references each port group to its block's clock pin. Port registers sit at most 60 ps from the block's clock pin.
-     - Early run on the row (signoff --early) in CI. Row timing at SS and FF on the block abstracts is not run yet.
+     - Early run on the row (signoff --early) in CI. The blocks' port registers sit on a branch of their own, 188 to 199 ps from the pin at SS, not 60 ps, because the far registers are 160 um from the pin; the outputs still meet their budgets. That branch is 60 to 90 ps ahead of the block's mean register arrival, which sign-off's clocks check holds to 34 ps, so that check is open. Row timing on the routed views reads about -37 ps (no pessimism removal on inputs timed from a reference pin, and the center's scan ports).
    * - R6
      - About 5,400 row port buffers had no place and no power.
      - high

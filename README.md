@@ -25,7 +25,7 @@ bench and mutants checks pass, and coverage reaches 100% of lines and over
 99.6% of branches. The tile and the center are routed with no router
 violation and merged to GDS; the row has its clock tree and routing on the
 blocks' views. Open items stand in [signoff/pending](signoff/pending): the
-center's last 7.5 ps of setup and 0.1 ps of hold after routing, the row's
+port registers' distance from the blocks' mean clock arrival, the row's
 length (1,560 um, 18 times its height, because both blocks are larger than
 planned), the row's ten unconstrained endpoints on placement-stage views, and
 the allocator's fairness between inputs that share an output. Figures below
@@ -49,6 +49,9 @@ row says otherwise; [runs/index.rst](runs/index.rst) has every run.
 | SLVT share after routing, tile / center | at most 28% | 16.2% / 8.5% | layout-2 (CI rehearsal) | 40fc4cc |
 | mutants caught, tile / center / row (bars 26 of 30, 14 of 20) | pass | 27+18, 27+16, 26+15 | signoff --only mutants | 40fc4cc |
 | coverage, lines / branches | 90% / 90% | 100% / 99.6% or more at every level | signoff --only coverage | 40fc4cc |
+| sign-off setup / hold slack, tile | 0 / 0 | +14.8 / +6.5 ps | signoff --only slack, layout-2 | see runs/layout-2.rst |
+| sign-off setup / hold slack, center | 0 / 0 | +17.2 / +3.4 ps | signoff --only slack, layout-2 | see runs/layout-2.rst |
+| port registers from the mean clock arrival, tile / center, SS | 34 ps | 61 / 78 ps | signoff clocks, layout-2 | see runs/layout-2.rst |
 | static IR drop at 1.25 x virus power | 3% per rail | not run | | |
 
 ## Building
