@@ -43,8 +43,8 @@ row says otherwise; [runs/index.rst](runs/index.rst) has every run.
 | row cells of its own (plan 1,000) | 1,000 | 2 ties (5,433 port buffers added in layout) | synthesis, layout-1 | 099d28b |
 | setup slack at placement, tile, SS | at least -34 ps | -0.5 ps | layout-2 (CI rehearsal) | 40fc4cc |
 | setup slack at placement, center, SS | at least -34 ps | +11.1 ps | layout-2 (CI rehearsal) | 40fc4cc |
-| setup slack after routing, tile / center, SS (flow's estimate) | at least 0 | +7.3 / -7.5 ps | layout-2 (CI rehearsal) | 40fc4cc |
-| hold slack after routing, tile / center, SS and FF (flow's estimate) | at least 0 | +6.8 / -0.1 ps | layout-2 (CI rehearsal) | 40fc4cc |
+| setup slack after routing, tile / center, SS (flow's estimate) | at least 0 | +7.3 / +11.0 ps | layout-2 (rebuilt from an empty build folder) | 40fc4cc / 3463bc2 |
+| hold slack after routing, tile / center, SS and FF (flow's estimate) | at least 0 | +6.8 / +3.5 ps | layout-2 (rebuilt from an empty build folder) | 40fc4cc / 3463bc2 |
 | row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-1 | a9d0fcb |
 | SLVT share after routing, tile / center | at most 28% | 16.2% / 8.5% | layout-2 (CI rehearsal) | 40fc4cc |
 | mutants caught, tile / center / row (bars 26 of 30, 14 of 20) | pass | 27+18, 27+16, 26+15 | signoff --only mutants | 40fc4cc |
