@@ -1325,7 +1325,7 @@
     grant_phase[14] = 0;
     accept_period[14] = 1;
 
-    case_begin("round robin between the two channels of every engine and memory-tile input toward a slow port");
+    case_begin("round robin among both channels of the engine or memory-tile input and the west input toward a slow port");
     for (int tile = 0; tile < 8; tile++) begin
       set_entry(tile, 30, 4'b0000, 4'b0000, NORTH, 1'b0);
       set_entry(tile, 31, 4'b0000, 4'b0000, SOUTH, 1'b0);
@@ -1340,6 +1340,9 @@
           queue_flit(source, make_flit(1'b0, mask_head(8'(1 << tile), direction == 0, direction == 1, 0, 3'(index)),
                                        random.payload()));
           queue_flit(source, make_flit(1'b1, group_head(30 + direction, 8'(index)), random.payload()));
+          if (tile > 0)
+            queue_flit(sink - 1, make_flit(1'b0, mask_head(8'(1 << tile), direction == 0, direction == 1, 0, 3'(index)),
+                                           random.payload()));
         end
       end
       run_cycles(80);
@@ -1351,7 +1354,12 @@
         lowest = board.delivered_from[sink][2 * source];
         if (board.delivered_from[sink][2 * source + 1] < lowest)
           lowest = board.delivered_from[sink][2 * source + 1];
-        if (lowest < 30)
+        if (tile > 0 && board.delivered_from[sink][2 * (sink - 1)] < lowest)
+          lowest = board.delivered_from[sink][2 * (sink - 1)];
+        $display("%s: %0d forward, %0d reduction, %0d west of %0d", scoreboard::endpoint_name(sink),
+                 board.delivered_from[sink][2 * source], board.delivered_from[sink][2 * source + 1],
+                 (tile > 0) ? board.delivered_from[sink][2 * (sink - 1)] : -1, board.delivered_at[sink]);
+        if (lowest < ((tile > 0) ? 10 : 30))
           bench_error($sformatf("%s gives one of its inputs only %0d of %0d flits in 200 cycles",
                                 scoreboard::endpoint_name(sink), lowest, board.delivered_at[sink]));
       end

@@ -145,9 +145,9 @@ module fp32_adder (
   logic [15:0] empty_2;
   logic [15:0] count_2;
   logic [7:0]  empty_4;
-  logic [1:0]  count_4 [8];
+  logic [7:0][1:0] count_4;
   logic [3:0]  empty_8;
-  logic [2:0]  count_8 [4];
+  logic [3:0][2:0] count_8;
 
   assign search = {total, 4'b0000};
 
@@ -191,9 +191,9 @@ module fp32_adder (
   logic [26:0] round_2;
   logic        exact_2;
   logic [3:0]  empty_8_2;
-  logic [2:0]  count_8_2 [4];
+  logic [3:0][2:0] count_8_2;
   logic [3:0]  exponent_empty_8_2;
-  logic [2:0]  exponent_count_8_2 [4];
+  logic [3:0][2:0] exponent_count_8_2;
   logic        top_exponent_2;
   logic        nan_2;
   logic        infinity_2;
@@ -239,7 +239,7 @@ module fp32_adder (
   logic [4:0] shift_zeros;
   logic [5:0] exponent_zeros;
 
-  function automatic logic [5:0] count_leading(input logic [3:0] empty, input logic [2:0] count [4]);
+  function automatic logic [5:0] count_leading(input logic [3:0] empty, input logic [3:0][2:0] count);
     if (&empty) begin
       return 6'd32;
     end else if (empty[3] & empty[2]) begin

@@ -30,16 +30,20 @@ module switch_allocator #(
   logic                                   reservation_valid;
   logic [REQUESTERS-1:0]                  reservation_holder;
   logic [PORTS-1:0]                       reservation_mask;
+  logic                                   reservation_channel;
+  logic [REQUESTERS-1:0]                  reservation_pointer;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0]  reservation_order;
   logic [3:0]                             reservation_age;
   logic [3:0]                             reservation_holdoff;
+  logic                                   reservation_release;
 
   logic [REQUESTERS-1:0]                  branches_ready;
   logic [REQUESTERS-1:0]                  reserved_away;
   logic [REQUESTERS-1:0]                  eligible;
   logic [REQUESTERS-1:0]                  top;
-  logic [REQUESTERS-1:0]                  multicast;
-  logic [REQUESTERS-1:0]                  stalled_fork;
-  logic [REQUESTERS-1:0]                  first_stalled_fork;
+  logic [REQUESTERS-1:0]                  lost;
+  logic [REQUESTERS-1:0]                  stalled;
+  logic [REQUESTERS-1:0]                  first_stalled;
 
   // credit check per branch
   always_comb begin
@@ -61,10 +65,11 @@ module switch_allocator #(
     end
   end
 
-  // reservation of a stalled fork
+  // reservation of a stalled requester
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      reserved_away[r] = reservation_valid & ~reservation_holder[r] & ~request_channel[r] & (|(request_mask[r] & reservation_mask));
+      reserved_away[r] = reservation_valid & ~reservation_holder[r] & (request_channel[r] == reservation_channel)
+                         & (|(request_mask[r] & reservation_mask));
     end
   end
 
@@ -126,19 +131,6 @@ module switch_allocator #(
   end
 
   // round-robin pointer
-  always_comb begin
-    for (int r = 0; r < REQUESTERS; r++) begin
-      multicast[r] = 1'b0;
-      for (int i = 0; i < PORTS; i++) begin
-        for (int j = i + 1; j < PORTS; j++) begin
-          if (request_mask[r][i] && request_mask[r][j]) begin
-            multicast[r] = 1'b1;
-          end
-        end
-      end
-    end
-  end
-
   always_ff @(posedge clock) begin
     if (reset) begin
       pointer <= REQUESTERS'(1);
@@ -161,20 +153,47 @@ module switch_allocator #(
     end
   end
 
-  // the first stalled fork in round-robin order reserves, wherever the pointer
-  // stands, because the pointer can keep landing on idle requesters
-  assign stalled_fork = request_valid & ~request_channel & multicast & ~branches_ready;
+  // a requester without credit, or one that lost in the cycle before, can take
+  // the reservation. they take it in an order of their own, which starts after
+  // the last holder, because the grant pointer can keep landing on the same
+  // requester and would always favour the one after it.
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      lost <= '0;
+    end else begin
+      lost <= request_valid & ~grant;
+    end
+  end
+
+  assign stalled = request_valid & (~branches_ready | lost);
 
   always_comb begin
-    for (int r = 0; r < REQUESTERS; r++) begin
-      first_stalled_fork[r] = stalled_fork[r];
-      for (int s = 0; s < REQUESTERS; s++) begin
-        if (s != r && stalled_fork[s] && priority_over[s][r]) begin
-          first_stalled_fork[r] = 1'b0;
+    for (int s = 0; s < REQUESTERS; s++) begin
+      for (int r = 0; r < REQUESTERS; r++) begin
+        reservation_order[s][r] = 1'b0;
+        for (int k = 0; k < REQUESTERS; k++) begin
+          if (reservation_pointer[k]) begin
+            reservation_order[s][r] = ((s - k + REQUESTERS) % REQUESTERS) < ((r - k + REQUESTERS) % REQUESTERS);
+          end
         end
       end
     end
   end
+
+  always_comb begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      first_stalled[r] = stalled[r];
+      for (int s = 0; s < REQUESTERS; s++) begin
+        if (s != r && stalled[s] && reservation_order[s][r]) begin
+          first_stalled[r] = 1'b0;
+        end
+      end
+    end
+  end
+
+  // the reservation passes on in the cycle that its holder is granted, so that
+  // a requester that is merely eligible cannot take the freed credit first
+  assign reservation_release = reservation_valid & (|(reservation_holder & (grant | ~request_valid)));
 
   // a reservation lasts 16 cycles at most and is then barred for 16, because
   // forks that hold each other's branches across blocks would otherwise wait
@@ -184,25 +203,28 @@ module switch_allocator #(
       reservation_valid <= 1'b0;
       reservation_holder <= '0;
       reservation_mask <= '0;
+      reservation_channel <= 1'b0;
+      reservation_pointer <= REQUESTERS'(1);
       reservation_age <= '0;
       reservation_holdoff <= '0;
-    end else if (reservation_valid) begin
+    end else if (reservation_valid && !reservation_release) begin
       reservation_age <= reservation_age + 1'b1;
-      if (|(reservation_holder & (grant | ~request_valid))) begin
-        reservation_valid <= 1'b0;
-      end else if (&reservation_age) begin
+      if (&reservation_age) begin
         reservation_valid <= 1'b0;
         reservation_holdoff <= '1;
       end
     end else if (|reservation_holdoff) begin
       reservation_holdoff <= reservation_holdoff - 1'b1;
     end else begin
+      reservation_valid <= 1'b0;
       reservation_age <= '0;
       for (int r = 0; r < REQUESTERS; r++) begin
-        if (first_stalled_fork[r]) begin
+        if (first_stalled[r]) begin
           reservation_valid <= 1'b1;
           reservation_holder <= REQUESTERS'(1) << r;
           reservation_mask <= request_mask[r];
+          reservation_channel <= request_channel[r];
+          reservation_pointer <= REQUESTERS'(1) << ((r + 1) % REQUESTERS);
         end
       end
     end
