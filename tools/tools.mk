@@ -63,3 +63,6 @@ bench-sim:
 	exit $$failed
 
 .PHONY: bench-sim
+
+include tools/netsim.mk
+include tools/scan.mk
