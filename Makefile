@@ -17,6 +17,7 @@ define refresh_hash
 endef
 
 include tools/tools.mk
+include tools/equiv.mk
 
 # synthesis
 TILE_LANES ?=
@@ -90,13 +91,16 @@ model-faults:
 # layout, scan, views and sign-off
 -include flow/layout.mk
 
+# the project's own checks of the layouts
+include checks/checks.mk
+
 # continuous integration: the sign-off command's function checks at every
-# level, the flow at full size through detailed routing of the blocks and
-# placement of the row, the floorplan and scan checks, the stage gates and
-# the early sign-off run on each placed level
+# level, the flow at full size through detailed routing of every level (the
+# row on the routed blocks' views), the floorplan and scan checks, the stage
+# gates and the early sign-off run on each placed level
 SIGNOFF := signoff
 LEVELS := tile center row
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
+CI_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 ci-function-%:
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION_CHECKS) --out $(BUILD)/signoff/ci-function-$*
@@ -104,16 +108,20 @@ ci-function-%:
 ci-function: $(addprefix ci-function-,$(LEVELS))
 
 ci-flow: synth
-	$(MAKE) layout-tile-detail layout-center-detail layout-row-place check-floorplan
-	python3 flow/stage_gate.py $(BUILD)/layout/tile/detail/detail.rpt \
-		$(BUILD)/layout/center/detail/detail.rpt $(BUILD)/layout/row/place/place.rpt
+	$(MAKE) layout-tile-eco layout-center-eco
+	$(MAKE) layout-row-route check-floorplan
+	python3 flow/stage_gate.py $(BUILD)/layout/tile/eco/eco.rpt \
+		$(BUILD)/layout/center/eco/eco.rpt $(BUILD)/layout/row/route/route.rpt
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/layout/$*/place/layout.def --out $(BUILD)/signoff/ci-early-$*
 
+# the row's early run times it with the blocks' views at every corner
+ci-early-row: $(tile_VIEWS) $(center_VIEWS)
+
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim ci-function ci-flow ci-early
+ci: lint-synth bench-sim ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -124,3 +132,19 @@ clean-synth:
 FORCE:
 
 .PHONY: synth synth-tile synth-center synth-row lint bench model model-faults clean-synth FORCE
+
+# sign-off: every level to GDS and views, the sign-off command on each level
+# in turn, then the project's own checks; every part runs, and any miss fails
+OWN_CHECKS := scan-shift x-reset netlist-latency flat-timing slvt-share utilization equiv
+
+signoff: handoff
+	@failed=0; \
+	for level in $(LEVELS); do \
+		$(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed=1; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || { echo "own check $$check missed"; failed=1; }; \
+	done; \
+	exit $$failed
+
+.PHONY: signoff

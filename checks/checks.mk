@@ -1,0 +1,130 @@
+BUILD ?= build
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+ifndef PNR
+include tools/tools.mk
+endif
+
+# The checks read the layouts as they stand. No database is a prerequisite,
+# so that a check never starts the flow.
+CHECKS := $(BUILD)/checks
+CHECK_LAYOUT := $(BUILD)/layout
+CHECK_STAGE := eco
+
+# flat timing of the row with every block's parasitics, one corner a session
+FLAT_DIR := $(CHECKS)/flat
+FLAT_RUNS ?= func_ss func_ff shift_ss shift_ff
+FLAT_SKEW_LIMIT ?=
+
+# $(call flat_netlist,DATABASE,NETLIST) writes the netlist and the table of
+# pin shapes again when the database is newer. A netlist that cannot be
+# written is removed, and the runs that need it fail.
+define flat_netlist
+	@mkdir -p $(dir $(2))
+	@if [ ! -f $(1) ]; then \
+		rm -f $(2) $(basename $(2)).pins; echo "$(1) is missing"; \
+	elif [ $(1) -nt $(2) ] || [ checks/flat/block_netlist.tcl -nt $(2) ] || [ ! -f $(basename $(2)).pins ]; then \
+		rm -f $(2) $(basename $(2)).pins; \
+		DATABASE=$(1) NETLIST=$(2) PINS=$(basename $(2)).pins $(PNR) -exit checks/flat/block_netlist.tcl > $(basename $(2)).log 2>&1 \
+			|| tail -n 5 $(basename $(2)).log; \
+	fi
+endef
+
+flat_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) RESULTS=$(FLAT_DIR) LEVEL=row DESIGN=switch_row \
+	TILE_NETLIST=$(FLAT_DIR)/switch_tile.v CENTER_NETLIST=$(FLAT_DIR)/switch_center.v \
+	ROW_NETLIST=$(FLAT_DIR)/switch_row.v ROW_SPEF=$(CHECK_LAYOUT)/row/route/layout.spef \
+	TILE_SPEF=$(CHECK_LAYOUT)/tile/$(CHECK_STAGE)/layout.spef CENTER_SPEF=$(CHECK_LAYOUT)/center/$(CHECK_STAGE)/layout.spef
+
+# $(call flat_runs,DIRECTORY,RUNS,SDC_DIRECTORY,ENVIRONMENT): a run that
+# fails leaves no report, which the judge counts as a miss
+define flat_runs
+	$(call flat_netlist,$(CHECK_LAYOUT)/tile/$(CHECK_STAGE)/layout.odb,$(FLAT_DIR)/switch_tile.v)
+	$(call flat_netlist,$(CHECK_LAYOUT)/center/$(CHECK_STAGE)/layout.odb,$(FLAT_DIR)/switch_center.v)
+	$(call flat_netlist,$(CHECK_LAYOUT)/row/route/layout.odb,$(FLAT_DIR)/switch_row.v)
+	@for stage in tile/$(CHECK_STAGE) center/$(CHECK_STAGE) row/route; do \
+		if [ $(CHECK_LAYOUT)/$$stage/layout.spef -ot $(CHECK_LAYOUT)/$$stage/layout.odb ]; then \
+			echo "$(CHECK_LAYOUT)/$$stage: the parasitics are older than the database"; \
+			rm -f $(FLAT_DIR)/switch_$${stage%/*}.v; \
+		fi; \
+	done
+	@mkdir -p $(1)
+	@for run in $(2); do \
+		mode=$${run%_*}; corner=$$(echo $${run#*_} | tr a-z A-Z); \
+		rm -f $(1)/$$run.rpt; start=$$(date +%s); \
+		$(flat_env) MODE=$$mode CORNER=$$corner SDC=$(3)/row_$$mode.sdc CENTER_SDC=constraints/center_$$mode.sdc $(4) \
+			REPORT=$(1)/$$run.rpt $(PNR) -exit checks/flat/flat_timing.tcl > $(1)/$$run.log 2>&1 \
+			|| tail -n 5 $(1)/$$run.log; \
+		echo "$$run: $$(( $$(date +%s) - start )) s"; \
+	done
+endef
+
+flat-timing:
+	$(call flat_runs,$(FLAT_DIR),$(FLAT_RUNS),constraints)
+	python3 checks/flat/judge.py $(FLAT_DIR) $(FLAT_RUNS) --views $(FLAT_DIR) $(if $(FLAT_SKEW_LIMIT),--skew-limit $(FLAT_SKEW_LIMIT))
+
+# SLVT share at every level
+SLVT_LIMIT ?=
+slvt_share = python3 checks/slvt_share.py --tile $(CHECK_LAYOUT)/tile/final.def \
+	--center $(CHECK_LAYOUT)/center/final.def --row $(CHECK_LAYOUT)/row/final.def
+
+slvt-share:
+	@mkdir -p $(CHECKS)
+	$(slvt_share) --report $(CHECKS)/slvt.rpt $(if $(SLVT_LIMIT),--limit $(SLVT_LIMIT))
+
+# utilization of the blocks after the scan swap, after placement and at the end
+UTILIZATION_DIR := $(CHECKS)/utilization
+UTILIZATION_LIMIT ?=
+
+define measure_utilization
+	@mkdir -p $(UTILIZATION_DIR)
+	@for level in tile center; do \
+		for stage in floorplan place $(CHECK_STAGE); do \
+			rm -f $(UTILIZATION_DIR)/$${level}_$$stage.rpt; \
+			FLOW_DIR=flow LEVEL=$$level STAGE=$$stage DATABASE=$(CHECK_LAYOUT)/$$level/$$stage/layout.odb \
+				REPORT=$(UTILIZATION_DIR)/$${level}_$$stage.rpt $(PNR) -exit checks/utilization.tcl \
+				> $(UTILIZATION_DIR)/$${level}_$$stage.log 2>&1 || tail -n 5 $(UTILIZATION_DIR)/$${level}_$$stage.log; \
+		done; \
+	done
+endef
+
+utilization:
+	$(measure_utilization)
+	python3 checks/utilization.py $(UTILIZATION_DIR) --final-stage $(CHECK_STAGE) $(if $(UTILIZATION_LIMIT),--limit $(UTILIZATION_LIMIT))
+
+own-checks: flat-timing slvt-share utilization
+
+# Each check is run once on a bad input and must fail there: the flat run
+# with core_clk at half its period and the center's parasitics cut to their
+# first net, the judges on a folder without reports, the tile's pin table with
+# one shape moved to M9, and the skew, SLVT and utilization judges with bounds
+# below the measured figures. The pending list is left out, so that every miss
+# prints FAIL.
+FAULT_DIR := $(CHECKS)/layout-faults
+
+checks-faults:
+	@mkdir -p $(FAULT_DIR)/flat $(FAULT_DIR)/empty
+	sed 's/-period 680 /-period 340 /' constraints/row_func.sdc > $(FAULT_DIR)/flat/row_func.sdc
+	awk '/^\*D_NET/ { nets++ } nets < 2' $(CHECK_LAYOUT)/center/$(CHECK_STAGE)/layout.spef > $(FAULT_DIR)/flat/center.spef
+	touch -r $(CHECK_LAYOUT)/center/$(CHECK_STAGE)/layout.spef $(FAULT_DIR)/flat/center.spef
+	$(call flat_runs,$(FAULT_DIR)/flat,func_ff,$(FAULT_DIR)/flat,CENTER_SPEF=$(FAULT_DIR)/flat/center.spef)
+	python3 checks/flat/judge.py $(FAULT_DIR)/flat func_ff --pending /dev/null > $(FAULT_DIR)/flat.log || true
+	grep '^FAIL     flat-func-ff-setup: WNS -' $(FAULT_DIR)/flat.log
+	grep '^FAIL     flat-func-ff-coverage: [1-9][0-9]* loaded nets' $(FAULT_DIR)/flat.log
+	python3 checks/flat/judge.py $(FAULT_DIR)/empty func_ss --pending /dev/null > $(FAULT_DIR)/missing.log || true
+	grep '^FAIL     flat-func-ss-hold: no report' $(FAULT_DIR)/missing.log
+	@mkdir -p $(FAULT_DIR)/views
+	cp $(FLAT_DIR)/switch_row.pins $(FLAT_DIR)/switch_center.pins $(FAULT_DIR)/views/
+	awk 'NR == 1 { $$3 = "M9" } 1' $(FLAT_DIR)/switch_tile.pins > $(FAULT_DIR)/views/switch_tile.pins
+	python3 checks/flat/judge.py $(FAULT_DIR)/flat func_ff --views $(FAULT_DIR)/views --pending /dev/null \
+		> $(FAULT_DIR)/views.log || true
+	grep '^FAIL     flat-views: .*switch_tile 1 (' $(FAULT_DIR)/views.log
+	python3 checks/flat/judge.py $(FAULT_DIR)/flat func_ff --skew-limit 1 --pending /dev/null > $(FAULT_DIR)/skew.log || true
+	grep '^FAIL     flat-skew-ff: [0-9.]* ps between' $(FAULT_DIR)/skew.log
+	$(slvt_share) --report $(FAULT_DIR)/slvt.rpt --limit 0.05 --pending /dev/null > $(FAULT_DIR)/slvt.log || true
+	grep '^FAIL     slvt-[a-z]*: [0-9.]*% of' $(FAULT_DIR)/slvt.log
+	$(measure_utilization)
+	python3 checks/utilization.py $(UTILIZATION_DIR) --limit 0.5 --pending /dev/null > $(FAULT_DIR)/utilization.log || true
+	grep '^FAIL     [a-z]*-utilization: [0-9.]*% placed' $(FAULT_DIR)/utilization.log
+	@echo "every check failed on its bad input"
+
+.PHONY: flat-timing slvt-share utilization own-checks checks-faults
