@@ -18,7 +18,10 @@ set south_pins {
 }
 set north_pins {}
 set south_pin_pitch 0.144
-set port_clock_pins {core_clk noc_clk}
+# noc_clk keeps its port registers on its own tree: all but noc_rx_tready's
+# two sit behind clock gates, and a branch for those two put them 140 ps
+# ahead of the domain's mean arrival
+set port_clock_pins {core_clk}
 
 # the bridge and the links meet in the middle of the south half, where the
 # horizontal layers overflowed at the common density

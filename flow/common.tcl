@@ -19,6 +19,23 @@ proc read_libraries {{corners slow}} {
 
 proc read_constraints {} {
   read_sdc $::env(SDC)
+  # scan_en is left free in the layout, so that repair buffers its tree and
+  # fixes hold on the chains, which the functional mode switches off. It
+  # changes only with the clocks stopped, and is timed here as an input that
+  # changes half a cycle after each clock's edge, so that its tree needs
+  # neither setup nor hold repair.
+  unset_case_analysis [get_ports scan_en]
+  foreach clock [all_clocks] {
+    set half [expr {[get_property $clock period] / 2}]
+    set_input_delay -clock $clock $half -add_delay [get_ports scan_en]
+  }
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {[get_full_name $launch] ne [get_full_name $capture]} {
+        set_false_path -from $launch -through [get_ports scan_en] -to $capture
+      }
+    }
+  }
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
   set_timing_derate -late $::derate_late
@@ -280,3 +297,49 @@ proc is_buffer {master_name} {
   }
   return 0
 }
+
+# a port whose net reaches anything but buffers and registers gets a buffer of
+# its own next to the pin
+proc buffer_bare_ports {buffer_cell} {
+  set block [ord::get_db_block]
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$bterm getName] in $clock_ports} {
+      continue
+    }
+    # a register's data pins and outputs count as its own; a reset pin or
+    # any gate does not
+    set bare 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match INV* [$master getName]]} {
+        set bare 1
+      } elseif {[is_buffer [$master getName]]} {
+        continue
+      } elseif {[$master findMTerm CLK] eq "NULL" || $pin ni {D SI Q QN}} {
+        set bare 1
+      }
+    }
+    if {$bare} {
+      # names without brackets, which the parasitics of a bus bit would not match
+      set base [string map {[ _ ] _} [$bterm getName]]
+      insert_buffer -buffer_cell $buffer_cell -net [$net getName] -buffer_name ${base}_port -net_name ${base}_buffered
+      # repair would otherwise take the buffer out again
+      set_dont_touch [get_cells ${base}_port*]
+      incr count
+    }
+  }
+  puts "port buffers added: $count"
+}
+

@@ -23,6 +23,13 @@ set pair [expr {2 * [dict get $m5_strap width] + [dict get $m5_strap spacing]}]
 set straps [expr {int(floor(($block_width - 2 * $m5_edge_clearance - $pair) / $pitch))}]
 dict set m5_strap offset [expr {($block_width - $straps * $pitch - $pair) / 2}]
 
+# The M7 straps are centered too, so that neither edge is left more than half
+# a pitch from the nearest pair.
+set pitch [dict get $m7_strap pitch]
+set pair [expr {2 * [dict get $m7_strap width] + [dict get $m7_strap spacing]}]
+set straps [expr {int(floor(($block_width - $pair) / $pitch))}]
+dict set m7_strap offset [expr {($block_width - $straps * $pitch - $pair) / 2}]
+
 foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
   add_pdn_stripe -grid block -layer $layer -width [dict get $strap width] \
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \

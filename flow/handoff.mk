@@ -1,6 +1,6 @@
 HANDOFF := $(BUILD)/handoff
 KLAYOUT ?= klayout
-VIEW_STAGE ?= detail
+VIEW_STAGE ?= eco
 FINAL_PICTURE_RESOLUTION ?= 0.25
 
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -129,3 +129,12 @@ handoff: handoff-tile handoff-center handoff-row layout-row-skew \
 	$(foreach level,tile center row,$(LAYOUT)/$(level)/$(level).png)
 
 .PHONY: handoff
+
+# the bump feed points of the row for sign-off, generated from the row's
+# die and the bump map, and committed
+signoff/row_bumps.toml: $(LAYOUT)/row/final.def flow/bump_sources.py flow/settings.tcl flow/row.tcl
+	python3 flow/bump_sources.py $< flow/settings.tcl flow/row.tcl $@
+
+bump-sources: signoff/row_bumps.toml
+
+.PHONY: bump-sources

@@ -46,6 +46,10 @@ $(LAYOUT)/$(1)/detail/layout.odb: $(LAYOUT)/$(1)/clock/layout.odb $(BLOCK_SCRIPT
 	$$(call run_stage,$(1),detail,detail,$$(call layout_env,$(1),$(2),$(3),$(4)))
 	@head -n 6 $(LAYOUT)/$(1)/detail/detail.rpt
 
+$(LAYOUT)/$(1)/eco/layout.odb: $(LAYOUT)/$(1)/detail/layout.odb $(BLOCK_SCRIPTS) flow/eco.tcl flow/$(1).tcl
+	$$(call run_stage,$(1),eco,eco,$$(call layout_env,$(1),$(2),$(3),$(4)))
+	@head -n 6 $(LAYOUT)/$(1)/eco/eco.rpt
+
 # abstracts for the row, from constraints without the input drivers, which
 # would be counted into every arc of the model
 $(LAYOUT)/$(1)/abstract/$(2).lef: $(LAYOUT)/$(1)/$(ABSTRACT_STAGE)/layout.odb $(BLOCK_SCRIPTS) flow/abstract.tcl
@@ -66,9 +70,10 @@ layout-$(1)-clock: $(LAYOUT)/$(1)/clock/layout.odb
 layout-$(1)-abstract: $(LAYOUT)/$(1)/abstract/$(2).lef
 layout-$(1)-route: $(LAYOUT)/$(1)/route/layout.odb
 layout-$(1)-detail: $(LAYOUT)/$(1)/detail/layout.odb
+layout-$(1)-eco: $(LAYOUT)/$(1)/eco/layout.odb
 layout-$(1): layout-$(1)-place layout-$(1)-picture
 
-.PHONY: layout-$(1)-floorplan layout-$(1)-grid layout-$(1)-place layout-$(1)-picture layout-$(1)-clock layout-$(1)-route layout-$(1)-detail layout-$(1)-abstract layout-$(1)
+.PHONY: layout-$(1)-floorplan layout-$(1)-grid layout-$(1)-place layout-$(1)-picture layout-$(1)-clock layout-$(1)-route layout-$(1)-detail layout-$(1)-eco layout-$(1)-abstract layout-$(1)
 endef
 
 $(eval $(call block_rules,tile,switch_tile,$(TILE_NETLIST),$(SDC_TILE)))
@@ -94,9 +99,9 @@ check-floorplan: check-floorplan-tile check-floorplan-center check-floorplan-row
 
 .PHONY: check-floorplan
 
-# row, on the blocks' abstracts
-ROW_LEFS := $(LAYOUT)/tile/abstract/switch_tile.lef $(LAYOUT)/center/abstract/switch_center.lef
-ROW_LIBS := $(LAYOUT)/tile/abstract/switch_tile.lib $(LAYOUT)/center/abstract/switch_center.lib
+# row, on the routed blocks' views at SS
+ROW_LEFS := $(BUILD)/handoff/tile/switch_tile.lef $(BUILD)/handoff/center/switch_center.lef
+ROW_LIBS := $(BUILD)/handoff/tile/switch_tile_ss.lib $(BUILD)/handoff/center/switch_center_ss.lib
 ROW_SCRIPTS := $(BLOCK_SCRIPTS) flow/row.tcl
 row_env = $(call layout_env,row,switch_row,$(ROW_NETLIST),$(SDC_ROW)) BLOCK_LEFS="$(ROW_LEFS)" BLOCK_LIBS="$(ROW_LIBS)"
 

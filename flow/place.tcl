@@ -98,6 +98,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 
 estimate_parasitics -placement
 repair_design
+buffer_bare_ports $port_buffer
 foreach tie $tie_ports {
   repair_tie_fanout $tie
 }

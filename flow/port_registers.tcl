@@ -25,6 +25,28 @@ proc input_registers {net depth} {
   return $found
 }
 
+# a clock gate anywhere between the register and the clock pin; the tree
+# may already stand between them
+proc behind_clock_gate {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 proc output_register {net depth} {
   foreach iterm [$net getITerms] {
     if {![$iterm isOutputSignal]} {
@@ -68,8 +90,7 @@ proc port_registers {block} {
       if {$clock ni $::port_clock_pins} {
         continue
       }
-      set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-      if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      if {[behind_clock_gate [$inst findITerm CLK]]} {
         continue
       }
       dict set registers [list $clock $side] [$inst getName] $inst

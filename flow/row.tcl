@@ -6,8 +6,10 @@ set supply_pin_layer M9
 # blocks from west to east
 set row_blocks {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_center u_tile_4 u_tile_5 u_tile_6 u_tile_7}
 set row_rows 320
-set port_buffer BUFx4_ASAP7_75t_L
 set port_buffer_reach 5.0
+
+# bump rows of the package, each column's two bumps on one net
+set bump_rows {18.2 68.2}
 
 # ports that reach several blocks enter beside the center's own pin
 set shared_ports {core_clk noc_clk core_rst_n noc_rst_n scan_en}
@@ -41,3 +43,12 @@ set trunk_rule {-spacing {M4:M6 *2}}
 
 # the link budgets allow this much between the clock pins of neighbors
 set neighbor_skew_limit 20.0
+
+# The row holds scan_en by case analysis, as its sign-off modes do. The
+# blocks' views time their scan_en pins against the half-cycle input delay
+# that only the blocks' own layout uses.
+rename read_constraints read_block_constraints
+proc read_constraints {} {
+  read_block_constraints
+  set_case_analysis 0 [get_ports scan_en]
+}

@@ -25,14 +25,16 @@ proc row_y {row} {
 }
 
 # one buffer of the tree, driven from net input, and the net that it drives
+# The buffer takes the net's name with a suffix, since the netlist cannot
+# hold a cell and a net of one name.
 proc add_clock_buffer {name x row input} {
-  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  set inst [odb::dbInst_create $::block $::buffer_master ${name}_buffer]
   set output [odb::dbNet_create $::block $name]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
-  place_inst -name $name -location [list $x [row_y $row]]
-  lappend ::tree_buffers $name
+  place_inst -name ${name}_buffer -location [list $x [row_y $row]]
+  lappend ::tree_buffers ${name}_buffer
   return $output
 }
 

@@ -62,7 +62,8 @@ foreach net {VDD VSS} first [list $bump_first_column [expr {$bump_first_column +
 }
 
 add_pdn_connect -grid row -layers {M1 M2}
-add_pdn_connect -grid row -layers {M2 M7}
+# the blocks' cut pitch between M6 and M7 holds in the stacks from the rails too
+add_pdn_connect -grid row -layers {M2 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid row -layers {M7 M8}
 add_pdn_connect -grid row -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 

@@ -15,6 +15,18 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The margin rows next to the blocks share their outer rail with the blocks'
+# edge rows, and that rail meets the row's M7 straps only in the channels, so
+# no cell is placed in them: the NoC port buffers in the top row of the south
+# margin under the center dropped 4.8% of VSS there.
+set die [$block getDieArea]
+set row_step [expr {round($row_height * $dbu)}]
+set south_top [expr {round($south_margin * $dbu)}]
+set north_bottom [expr {round(($row_rows * $row_height - $north_margin) * $dbu)}]
+set edge_rows [list \
+  [odb::dbBlockage_create $block [$die xMin] [expr {$south_top - $row_step}] [$die xMax] $south_top] \
+  [odb::dbBlockage_create $block [$die xMin] $north_bottom [$die xMax] [expr {$north_bottom + $row_step}]]]
+
 # port buffers beside their pins
 buffer_ports -buffer_cell $port_buffer
 
@@ -63,14 +75,38 @@ foreach tie $tie_ports {
 }
 detailed_placement
 
-# repeaters on the row's long nets
+# repeaters on the row's long nets; scan_en gets its own only while it is
+# free of its case analysis, which the estimate of its wires must follow
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+# the shared ports' buffers drive all nine blocks, and repair buffers no net
+# whose driver it may not touch
+set shared_buffers {}
+foreach name $shared_ports {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $port_buffer} {
+      lappend shared_buffers [[$iterm getInst] getName]
+    }
+  }
+}
+foreach name $shared_buffers {
+  unset_dont_touch $name
+}
 repair_design
+foreach name $shared_buffers {
+  set_dont_touch $name
+}
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
+
+# the edge and tap cells of those rows stay, so the blockages go before the check
+foreach blockage $edge_rows {
+  odb::dbBlockage_destroy $blockage
+}
 check_placement
 
 estimate_parasitics -placement

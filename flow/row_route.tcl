@@ -19,7 +19,9 @@ filler_placement $filler_cells
 global_connect
 
 set_global_routing_layer_adjustment $signal_layers $layer_adjustment
-global_route -congestion_report_file $results/route/congestion.rpt -verbose
+set congestion $results/route/congestion.rpt
+close [open $congestion w]
+global_route -congestion_report_file $congestion -verbose
 
 lassign [split $signal_layers -] bottom top
 detailed_route -output_drc $results/route/drc.rpt -bottom_routing_layer $bottom \
@@ -32,4 +34,4 @@ file copy -force $results/route/layout.def $results/final.def
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/route/layout.spef
 read_spef $results/route/layout.spef
-report_stage route
+report_stage route [list congestion $congestion drc $results/route/drc.rpt]

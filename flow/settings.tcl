@@ -26,6 +26,7 @@ set site asap7sc7p5t
 # port register can drive its pin harder
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQ*}
 set tie_ports {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H}
+set port_buffer BUFx4_ASAP7_75t_L
 
 # floorplan
 set row_height 0.27
@@ -66,7 +67,9 @@ set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
 set m5_edge_clearance 0.5
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 spacing 0.352 pitch 10.8 offset 1.0}
+# M7 pairs every 5.4 um: at 10.8 um the tile dropped 0.76% of VDD under the
+# power virus, against its share of 0.5%
+set m7_strap {width 0.544 spacing 0.352 pitch 5.4}
 set m6_m7_cut_pitch {0.34 0.08}
 
 # row power grid
@@ -91,6 +94,11 @@ set derate_early 0.95
 set max_fanout 24
 set setup_margin 0.0
 
+# ECO on the routed blocks
+set eco_setup_margin 3.0
+set eco_hold_margin 2.0
+set eco_area_per_period 30
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
@@ -108,7 +116,9 @@ set hold_margin 10.0
 set port_clock_pins {core_clk}
 set port_clock_ports {*_rx_* *_tx_* scan_out*}
 set port_clock_entry BUFx12f_ASAP7_75t_L
-set port_clock_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+# the port branches take the main tree's buffers: with BUFx12f to BUFx24 at
+# their leaves, those leaves were the worst static drop of both blocks
+set port_clock_buffers $clock_buffers
 set port_band_density 0.6
 
 # routing

@@ -77,7 +77,7 @@ def judge(path, pending, used):
         stage = fields.get("stage", stage)
         required = COMMON + ROUTED.get(stage, [])
         for item, field, test in CHECKS:
-            if field not in required:
+            if field not in required and field not in fields:
                 continue
             if field not in fields:
                 results.append((item, False, f"{field} missing"))

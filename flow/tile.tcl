@@ -15,3 +15,7 @@ set south_pins {
 }
 set north_pins {north_rx_* north_tx_*}
 set south_pin_pitch 0
+
+# the tile's adders came out of routing up to 2.2 ps short of the repair's
+# estimate, so repair keeps a margin here
+set setup_margin 5.0

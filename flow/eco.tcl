@@ -1,0 +1,70 @@
+source $::env(FLOW_DIR)/settings.tcl
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/$level.tcl
+
+load_stage detail $timing_corners
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach corner $timing_corners {
+  read_spef -corner $corner $results/detail/layout.spef
+}
+puts [format "before the ECO: setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+# cells as routed
+remove_fillers
+set block [ord::get_db_block]
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# setup and hold repair on the extracted wires. Area counts for little here,
+# so repair may spend it.
+global_route -start_incremental
+set_opt_config -area_per_period $eco_area_per_period
+repair_timing -setup -setup_margin $eco_setup_margin
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $eco_hold_margin
+unset_dont_use $hold_dont_use
+set_dont_use $dont_use
+detailed_placement
+
+# every net of a new, resized or moved cell is routed again
+set touched {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set drc $results/eco/drc.rpt
+file delete $drc
+lassign [split $signal_layers -] bottom top
+detailed_route -output_drc $drc -bottom_routing_layer $bottom -top_routing_layer $top -verbose 1
+
+filler_placement $filler_cells
+global_connect
+save_stage eco
+file copy -force $results/eco/layout.def $results/final.def
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco/layout.spef
+read_spef $results/eco/layout.spef
+report_stage eco [list drc $drc]
