@@ -48,3 +48,30 @@ load_ff = 5.0
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the wrapper of the kit's clock-gate cell, whose only mutable points are the cell's pins. Its test enable acts only in scan shift, which no functional run drives."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "noc_rst_n"]
+reason = "each raw reset is asserted asynchronously and reaches only reset synchronizers: the block's own, and the bridge's copies in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_bridge.u_reset_handshake.core_clear", "u_noc_bridge.u_reset_handshake.core_down", "u_noc_bridge.u_reset_handshake.flush_request"]
+reason = "level flags of the bridge's reset handshake, each held until the other side's answer returns through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_noc_bridge.u_ingress_fifo.u_write_pointer.gray", "u_noc_bridge.u_ingress_fifo.u_read_pointer.gray", "u_noc_bridge.u_egress_even.u_write_pointer.gray", "u_noc_bridge.u_egress_even.u_read_pointer.gray", "u_noc_bridge.u_egress_odd.u_write_pointer.gray", "u_noc_bridge.u_egress_odd.u_read_pointer.gray"]
+gated_by = ["u_noc_bridge.u_reset_handshake.core_clear", "u_noc_bridge.u_reset_handshake.noc_clear", "u_noc_bridge.u_reset_handshake.state", "u_noc_bridge.u_reset_handshake.noc_reset"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read, each into a two-stage synchronizer in the reading clock's domain; the bridge's clear of that domain resets the synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_noc_bridge.u_ingress_fifo.g_entry[*].entry_data", "u_noc_bridge.u_egress_even.g_entry[*].entry_data", "u_noc_bridge.u_egress_odd.g_entry[*].entry_data"]
+reason = "FIFO words, read only after the synchronized write pointer shows them written and held until the synchronized read pointer frees them"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement; the RTL ties the scan outputs"

@@ -1,4 +1,4 @@
-include = "signoff/row.limits.toml"
+include = ["signoff/row.limits.toml", "signoff/row_bumps.toml"]
 design = "designs/row.json"
 
 [files]
@@ -57,9 +57,31 @@ load_ff = 5.0
 
 [[macro]]
 name = "switch_tile"
+lef = "build/handoff/tile/switch_tile.lef"
+gds = "build/layout/tile/final.gds"
+lib = { slow = "build/handoff/tile/switch_tile_ss.lib", typical = "build/handoff/tile/switch_tile_tt.lib", fast = "build/handoff/tile/switch_tile_ff.lib" }
 
 [[macro]]
 name = "switch_center"
+lef = "build/handoff/center/switch_center.lef"
+gds = "build/layout/center/final.gds"
+lib = { slow = "build/handoff/center/switch_center_ss.lib", typical = "build/handoff/center/switch_center_tt.lib", fast = "build/handoff/center/switch_center_ff.lib" }
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "noc_rst_n"]
+reason = "the raw resets pass through port buffers and repeaters to the blocks' reset pins only; behind each pin the block's own reset synchronizers take them, which the block's crossings check holds to the reset scheme"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+reason = "the scan inputs carry data only in shift mode; in functional mode scan_en holds every scan mux in the blocks on its functional input, so scan_in reaches no register, and the func constraints keep only its hold check"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the blocks' scan chains are added in their layouts; the row joins them to its scan ports"
 
 [[mutants.keep]]
 module = "clock_gate"

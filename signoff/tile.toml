@@ -59,3 +59,14 @@ load_ff = 5.0
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the wrapper of the kit's clock-gate cell, whose only mutable points are the cell's pins. Its test enable acts only in scan shift, which no functional run drives."
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+reason = "the raw core reset is asserted asynchronously and reaches only the block's reset synchronizer, whose output is the synchronous reset of every register"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after the first placement; the RTL ties the scan outputs"
