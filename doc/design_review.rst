@@ -44,7 +44,7 @@ First review
      - The row's port budgets were taken from the clock port and missed the blocks' tree insertion.
      - high
      - The row SDC references each port group to its block's clock pin. Port registers sit at most 60 ps from the block's clock pin.
-     - Early run on the row (signoff --early) in CI. The blocks' port registers sit on a branch of their own, 188 to 199 ps from the pin at SS, not 60 ps, because the far registers are 160 um from the pin; the outputs still meet their budgets. That branch is 60 to 90 ps ahead of the block's mean register arrival, which sign-off's clocks check holds to 34 ps, so that check is open. Row timing on the routed views reads about -37 ps (no pessimism removal on inputs timed from a reference pin, and the center's scan ports).
+     - Early run on the row (signoff --early) in CI, and the row routed on the routed blocks' views: +46.7 ps setup, +67.5 ps hold (layout-3). The blocks' port registers sit on a branch of their own, about 175 ps from the pin at SS, not 60 ps, because the far registers are 160 um from the pin; the outputs still meet their budgets. That branch is 57 ps (tile) ahead of the block's mean register arrival, which sign-off's clocks check holds to 34 ps, so that check is open.
    * - R6
      - About 5,400 row port buffers had no place and no power.
      - high
@@ -84,7 +84,7 @@ First review
      - The IR-drop shares favoured the wrong level.
      - medium
      - Shares of 1.9% for the row and 0.5% for each block, set again at RTL freeze.
-     - Early IR run of the row. Not run yet.
+     - Whole sign-off runs of the blocks (runs/ir-drop.rst): tile 0.518% / 0.635%, center 0.564% / 0.636% (VDD / VSS), both over 0.5%. The row's own drop from its bump feed points is in runs/layout-3.rst. The shares stand as locked.
    * - R14
      - The locked cells setting is twice each planned count.
      - low

@@ -185,18 +185,23 @@ cycle with a grant, the pointer moves to the requester that follows the
 highest-priority requester granted. It stays where it is in a cycle without
 a grant.
 
-Fork reservation. When no reservation is held, the first requester in
-round-robin order that asks for two or more ports on the forward channel and
-lacks a credit on one of them records a reservation. While it is held, no
-other requester is granted on the forward channel of the reserved ports. The
-reservation is released in the cycle that its requester is granted, when
-that requester stops asking (a reset), or after 16 cycles. After a release by
-time-out no reservation is taken for 16 cycles. One reservation is held at
-most. Without it, two streams that take the branches' credits in alternate
-cycles can starve a fork for ever. The time-out is needed because forks in
-neighboring blocks can reserve ports that each other's flits wait for. A
-branch whose credits return less often than once in 16 cycles can still
-delay a fork without bound.
+Reservation. One reservation is held at most in a block. When none is held,
+the first stalled requester takes it, in an order of its own that starts
+after the last holder. A requester is stalled when it lacks a credit on one of
+its ports or lost the arbitration in the cycle before. While the reservation
+is held, no other requester is granted on the reserved ports in the holder's
+channel. It passes on in the cycle that its holder is granted or stops asking
+(a reset), and lapses after 16 cycles, after which none is taken for 16
+cycles. Without it, two streams that take a fork's branches' credits in
+alternate cycles can starve the fork for ever, and the grant pointer, which
+can keep landing behind the same requester, can starve a unicast input toward
+a slow port. The time-out is needed because forks in neighboring blocks can
+reserve ports that each other's flits wait for. A branch whose credits return
+less often than once in 16 cycles can still delay a requester without bound.
+Shares between inputs toward one output are not equal: with three inputs
+toward a port that accepts a flit every other cycle, the lowest forward share
+seen in the bench is 12 of 100 flits against a fair 25 (runs, allocator
+fairness).
 
 A flit that route computation drops or consumes is still written to its
 buffer, with an empty route. When it reaches the head it is granted without
@@ -498,15 +503,18 @@ Port registers
 
 A port register takes its data from an input pin, or drives an output pin,
 with no logic between them. Layout places each one beside its own pin, in a
-band along the edge of the block, and clocks all of them from a branch of
-their own. The branch starts at a buffer beside the clock pin and is built as
-a balanced tree apart from the main tree, so that the port registers of a
-block are clocked within about 20 ps of each other. The center has one such
-branch for core_clk and one for noc_clk. Each output register of a link holds
+band along the edge of the block, and clocks the ungated ones of core_clk
+from a branch of their own. The branch starts at a buffer beside the clock
+pin and is built as a balanced tree apart from the main tree, from the main
+tree's buffer sizes, so that the port registers of a block are clocked within
+about 20 ps of each other. A register behind a clock gate stays on the gate's
+tree. The NoC port registers of the center stay on the noc_clk tree: all but
+the two of noc_rx_tready sit behind clock gates, and the NoC budget leaves
+room for the whole tree. Each output register of a link holds
 the complement of its pin, so that the inverted output of the kit's scan flop
 drives the pin with no inverter between them.
 
-Clock arrivals after routing, from the clock pin:
+Clock arrivals after routing in the run layout-2 (port branches of BUFx12f to BUFx24), from the clock pin:
 
 ====================== ================== ==================
 registers              SS, late derate    FF, early derate
@@ -598,9 +606,13 @@ input delay, maximum           345 ps (the receiver keeps 315 ps)
 The resets core_rst_n and noc_rst_n are asynchronous. Each is bounded to
 680 ps from its port with no hold check. The paths between core_clk and
 noc_clk in the bridge are bounded to 680 ps in both directions with no hold
-check. In func mode the scan ports carry the south budget (305 ps at the row,
-355 ps at the blocks), which the scan muxes never use because scan_en is held
-low.
+check. In func mode scan_en holds every scan mux on its functional input, so
+no register takes scan_in and nothing reads scan_out. The scan ports are
+timed for hold only in this mode, since the timer does not switch off the
+scan flops' SI checks by case analysis and the last registers of the chains
+are on the main tree. The layout leaves scan_en free and times it as an input
+that changes half a cycle after each clock edge, so that repair builds the
+scan_en tree and fixes hold on the chains.
 
 Constraint files
 ~~~~~~~~~~~~~~~~

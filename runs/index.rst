@@ -27,6 +27,17 @@ center  place    40fc4cc        +11.1   0          (2)      \-       \-    71.7%
 center  clock    40fc4cc        -20.9   -0.032     +0.9     \-       \-    80.2%       layout-2
 center  droute   40fc4cc        -7.5    -0.008     -0.1     2311     0     81.7%       layout-2
 row     place    40fc4cc        +50.9   0          +17.2    \-       \-    \-          layout-2
+tile    place    a33e6c4        -63.4   -12.1      (2)      \-       \-    74.1%       layout-3
+tile    clock    a33e6c4        +5.1    0          +10.0    \-       \-    82.4%       layout-3
+tile    droute   a33e6c4        -2.2    -0.007     +2.6     4411     0     83.6%       layout-3
+tile    eco      a33e6c4        -1.6    -0.008     +2.6     \-       0     84.1%       layout-3
+center  place    dc810b6        -67.7   -44.0      (2)      \-       \-    71.7%       layout-3
+center  clock    dc810b6        +11.8   0          (3)      \-       \-    80.7%       layout-3
+center  droute   dc810b6        +10.8   0          +1.5     2993     0     84.6%       layout-3
+center  eco      dc810b6        +10.8   0          +3.6     \-       0     85.1%       layout-3
+row     place    6b7e3f0 (4)    -105.0  -22.3      +74.3    \-       \-    \-          layout-3
+row     clock    6b7e3f0 (4)    +45.6   0          +59.9    \-       \-    \-          layout-3
+row     route    6b7e3f0 (4)    +46.8   0          +67.4    0        0     \-          layout-3
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -37,6 +48,16 @@ flow is that of commit a9d0fcb. Hold at placement is with ideal clocks.
 -75 ps at the center, at FF) and is repaired after the clock tree. The runs
 at commit 40fc4cc are the CI rehearsal from an empty build folder, at 4
 threads, and hold is the worse of SS and FF.
+
+(3) -76.1 ps at FF before hold repair in the same stage's report; the stage
+repairs hold after it is written, and the routed figures include that repair.
+The layout-3 runs are at 6 threads (tile) and 4 threads (center, row), with
+the ECO stage after detailed routing. The row's placement is timed before its
+clock tree, against budgets that count from the blocks' clock pins, so its
+slack there is not a target.
+
+(4) The row's flow of the commit that keeps cells out of the margin rows next
+to the blocks, on the blocks of the rows above.
 
 Records
 -------
@@ -50,4 +71,7 @@ egress-rate.rst              a 32-flit egress FIFO with 16 credits per channel
 fork-reservation.rst         the reservation rule and its time-out
 layout-1.rst                 the causes to fix after the clock tree
 layout-2.rst                 the block budgets and flow changes that closed the tile
+allocator-fairness.rst       the reservation for any stalled requester
+layout-3.rst                 the first full sign-off pass and the fixes that followed
+ir-drop.rst                  the blocks' static drop before and after each hot-spot fix
 ============================ ===========================================================
