@@ -35,6 +35,15 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
     -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
     -offset [dict get $strap offset]
 }
+# One more M6 pair along the north edge. The regular pairs end 3.4 um below
+# it, and the top rows, where the north port registers and their clock
+# leaves sit, dropped the most.
+set block_height [expr {double([[[ord::get_db_block] getDieArea] dy]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+set pair [expr {2 * [dict get $m6_strap width] + [dict get $m6_strap spacing]}]
+add_pdn_stripe -grid block -layer M6 -width [dict get $m6_strap width] \
+  -spacing [dict get $m6_strap spacing] -pitch [dict get $m6_strap pitch] \
+  -offset [expr {$block_height - $m6_edge_clearance - $pair}] -number_of_straps 1
+
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
 add_pdn_connect -grid block -layers {M5 M6}

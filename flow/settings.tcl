@@ -64,9 +64,12 @@ set scan_columns 4
 
 # block power grid
 set rail_width 0.018
-set m5_strap {width 0.12 spacing 0.072 pitch 5.4}
+# M5 pairs every 2.7 um: at 5.4 um the rails' run to the nearest pair left
+# 0.52% (tile) and 0.59% (center) under clock buffers, against the 0.5% share
+set m5_strap {width 0.12 spacing 0.072 pitch 2.7}
 set m5_edge_clearance 0.5
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m6_edge_clearance 0.356
 # M7 pairs every 5.4 um: at 10.8 um the tile dropped 0.76% of VDD under the
 # power virus, against its share of 0.5%
 set m7_strap {width 0.544 spacing 0.352 pitch 5.4}
