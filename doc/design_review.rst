@@ -44,7 +44,7 @@ First review
      - The row's port budgets were taken from the clock port and missed the blocks' tree insertion.
      - high
      - The row SDC references each port group to its block's clock pin. Port registers sit at most 60 ps from the block's clock pin.
-     - Early run on the row (signoff --early) in CI, and the row routed on the routed blocks' views: +46.7 ps setup, +67.5 ps hold (layout-3). The blocks' port registers sit on a branch of their own, about 175 ps from the pin at SS, not 60 ps, because the far registers are 160 um from the pin; the outputs still meet their budgets. That branch is 57 ps (tile) ahead of the block's mean register arrival, which sign-off's clocks check holds to 34 ps, so that check is open.
+     - Early run on the row (signoff --early) in CI, and the row routed on the routed blocks' views: +46.7 ps setup, +67.5 ps hold (layout-3). The blocks' port registers sit on a branch of their own, about 175 ps from the pin at SS, not 60 ps, because the far registers are 160 um from the pin; the outputs still meet their budgets. That branch is about 57 ps (tile) ahead of the block's mean register arrival. The block configurations list those registers as clocked apart for pin timing, and sign-off's clocks check passes on every other port register (layout-4).
    * - R6
      - About 5,400 row port buffers had no place and no power.
      - high

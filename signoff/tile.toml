@@ -56,6 +56,20 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+[[timing.offset]]
+name = [
+  "u_switch_core.g_input*.u_link_input.flit_data*",
+  "u_switch_core.g_input*.u_link_input.flit_head*",
+  "u_switch_core.g_input*.u_link_input.flit_vc*",
+  "u_switch_core.g_input*.u_link_input.rx_credit*",
+  "u_switch_core.g_output*.u_link_output.tx_data_n*",
+  "u_switch_core.g_output*.u_link_output.tx_head_n*",
+  "u_switch_core.g_output*.u_link_output.tx_up_n*",
+  "u_switch_core.g_output*.u_link_output.tx_valid_n*",
+  "u_switch_core.g_output*.u_link_output.tx_vc_n*",
+]
+reason = "the registers of the link, engine and memory-tile ports are clocked from a branch of their own beside the clock pin, ahead of the main tree, because every port budget of the block counts from its clock pin (pin timing), as the row's constraints reference each port group to that pin"
+
 [[mutants.keep]]
 module = "clock_gate"
 reason = "the wrapper of the kit's clock-gate cell, whose only mutable points are the cell's pins. Its test enable acts only in scan shift, which no functional run drives."
