@@ -24,6 +24,32 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# Repair leaves the registers as they are. The registers at both ends of a
+# path that still misses take the next faster threshold of the same cell,
+# whose footprint and pins are those of the routed one.
+set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
+set swapped 0
+foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
+    set cell [get_cells -quiet -of_objects $point]
+    if {$cell eq ""} {
+      continue
+    }
+    set master [get_property $cell ref_name]
+    if {[get_property [lindex [get_lib_cells */$master] 0] is_sequential] ne "1"} {
+      continue
+    }
+    set target [string map $faster $master]
+    if {$target ne $master && [get_lib_cells -quiet */$target] ne ""} {
+      replace_cell $cell [lindex [get_lib_cells */$target] 0]
+      incr swapped
+    }
+  }
+}
+puts "eco: $swapped registers on missing paths to a faster threshold"
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $eco_setup_margin
 set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin $eco_hold_margin
 unset_dont_use $hold_dont_use
