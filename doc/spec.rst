@@ -502,7 +502,7 @@ Port registers
 ~~~~~~~~~~~~~~
 
 A port register takes its data from an input pin, or drives an output pin,
-with no logic between them. Layout places each one beside its own pin, in a
+with no logic between them but the register's own synchronous reset gate. Layout places each one beside its own pin, in a
 band along the edge of the block, and clocks the ungated ones of core_clk
 from a branch of their own. The branch starts at a buffer beside the clock
 pin and is built as a balanced tree apart from the main tree, from the main

@@ -5,6 +5,27 @@ proc pass_through {inst} {
   return [is_buffer $master]
 }
 
+# a two-input gate that drives only register data pins is the synchronous
+# reset of those registers, which still take the pin's value
+proc reset_gate {inst} {
+  if {![string match {AND2x*} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set out [[$inst findITerm Y] getNet]
+  if {$out eq "NULL"} {
+    return 0
+  }
+  foreach load [$out getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    if {![string match SDFH* [[[$load getInst] getMaster] getName]] || [[$load getMTerm] getName] ne "D"} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc input_registers {net depth} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -19,6 +40,12 @@ proc input_registers {net depth} {
       set out [[$inst findITerm Y] getNet]
       if {$out ne "NULL"} {
         lappend found {*}[input_registers $out [expr {$depth - 1}]]
+      }
+    } elseif {[reset_gate $inst]} {
+      foreach load [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+          lappend found [$load getInst]
+        }
       }
     }
   }

@@ -58,10 +58,13 @@ load_ff = 5.0
 
 [[timing.offset]]
 name = [
+  "u_switch_core.g_input*.u_link_input.far_up*",
+  "u_switch_core.g_input*.u_link_input.in_valid*",
   "u_switch_core.g_input*.u_link_input.flit_data*",
   "u_switch_core.g_input*.u_link_input.flit_head*",
   "u_switch_core.g_input*.u_link_input.flit_vc*",
   "u_switch_core.g_input*.u_link_input.rx_credit*",
+  "u_switch_core.g_output*.u_link_output.credit_return*",
   "u_switch_core.g_output*.u_link_output.tx_data_n*",
   "u_switch_core.g_output*.u_link_output.tx_head_n*",
   "u_switch_core.g_output*.u_link_output.tx_up_n*",
