@@ -298,6 +298,29 @@ proc is_buffer {master_name} {
   return 0
 }
 
+# whether a net reaches, through buffers, a gate or a pin other than a
+# register's data and output pins
+proc reaches_logic {net depth} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[is_buffer [$master getName]]} {
+      if {$depth > 0 && [reaches_logic [[[$iterm getInst] findITerm Y] getNet] [expr {$depth - 1}]]} {
+        return 1
+      }
+    } elseif {[$master findMTerm CLK] eq "NULL" || $pin ni {D SI Q QN}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # a port whose net reaches anything but buffers and registers gets a buffer of
 # its own next to the pin
 proc buffer_bare_ports {buffer_cell} {
@@ -320,15 +343,26 @@ proc buffer_bare_ports {buffer_cell} {
     # a register's data pins and outputs count as its own; a reset pin or
     # any gate does not
     set bare 0
+    set buffers {}
     foreach iterm [$net getITerms] {
       set master [[$iterm getInst] getMaster]
       set pin [[$iterm getMTerm] getName]
       if {[string match INV* [$master getName]]} {
         set bare 1
       } elseif {[is_buffer [$master getName]]} {
-        continue
+        lappend buffers [[$iterm getInst] getName]
       } elseif {[$master findMTerm CLK] eq "NULL" || $pin ni {D SI Q QN}} {
         set bare 1
+      }
+    }
+    # a buffer that repair put on the port's net serves as its port buffer,
+    # and is kept, or later repair can take it out and leave the pin bare
+    if {!$bare} {
+      foreach name $buffers {
+        set inst [$block findInst $name]
+        if {[reaches_logic [[$inst findITerm Y] getNet] 8]} {
+          set_dont_touch [get_cells $name]
+        }
       }
     }
     if {$bare} {

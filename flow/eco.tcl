@@ -26,18 +26,21 @@ set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
 
 # Repair leaves the registers as they are. The registers at both ends of a
-# path that still misses take the next faster threshold of the same cell,
-# whose footprint and pins are those of the routed one.
+# path that keeps less than the swap margin take the next faster threshold of
+# the same cell, whose footprint and pins are those of the routed one. The
+# margin is wider than repair's, because the estimate that repair works on
+# read up to 7 ps better than the routed wires.
 set faster {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL}
 set swapped 0
-foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay max -slack_max $eco_swap_margin -group_path_count 1000 -endpoint_path_count 1] {
   foreach point [list [get_property $end startpoint] [get_property $end endpoint]] {
     set cell [get_cells -quiet -of_objects $point]
     if {$cell eq ""} {
       continue
     }
     set master [get_property $cell ref_name]
-    if {[get_property [lindex [get_lib_cells */$master] 0] is_sequential] ne "1"} {
+    set library_cell [lindex [get_lib_cells -quiet */$master] 0]
+    if {$library_cell eq "" || [get_property $library_cell is_sequential] ne "1"} {
       continue
     }
     set target [string map $faster $master]
