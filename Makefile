@@ -136,11 +136,13 @@ FORCE:
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
 OWN_CHECKS := scan-shift x-reset netlist-latency flat-timing slvt-share utilization equiv
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_RECORD ?=
 
 signoff: handoff
 	@failed=0; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml --out $(BUILD)/signoff/$$level || failed=1; \
+		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check missed"; failed=1; }; \
