@@ -38,6 +38,11 @@ center  eco      dc810b6        +10.8   0          +3.6     \-       0     85.1%
 row     place    6b7e3f0 (4)    -105.0  -22.3      +74.3    \-       \-    \-          layout-3
 row     clock    6b7e3f0 (4)    +45.6   0          +59.9    \-       \-    \-          layout-3
 row     route    6b7e3f0 (4)    +46.8   0          +67.4    0        0     \-          layout-3
+tile    place    d530772 (5)    -30.2   -1.9       (2)      \-       \-    74.3%       layout-4
+tile    eco      d530772 (5)    +7.1    0          +5.0     \-       0     84.4%       layout-4
+center  place    d530772 (5)    -49.9   -35.9      (2)      \-       \-    73.5%       layout-4
+center  eco      d530772 (5)    +0.3    0          +2.0     \-       0     84.9%       layout-4
+row     route    d530772 (5)    +7.8    0          +72.8    0        0     \-          layout-4
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -59,6 +64,12 @@ slack there is not a target.
 (4) The row's flow of the commit that keeps cells out of the margin rows next
 to the blocks, on the blocks of the rows above.
 
+(5) The commits named in the layout-3 rows and records (a33e6c4, dc810b6,
+6b7e3f0 and others) are not in the history. Their final state was committed
+again as d530772 and the commits after it, and layout-4 rebuilt every level
+from an empty build folder on those commits and on the flow changes of that
+pass, at 7 and 8 threads.
+
 Records
 -------
 
@@ -74,4 +85,5 @@ layout-2.rst                 the block budgets and flow changes that closed the 
 allocator-fairness.rst       the reservation for any stalled requester
 layout-3.rst                 the first full sign-off pass and the fixes that followed
 ir-drop.rst                  the blocks' static drop before and after each hot-spot fix
+layout-4.rst                 the second full pass, with every level signed off
 ============================ ===========================================================

@@ -20,6 +20,14 @@ center, second whole run     5.4 um      BUFx4-x12f   0.564% 3.94 mV 0.636% 4.45
 (flow of dc810b6)                                                                   tree leaves    +2.5 ps
 tile, trial (power and ir    5.4 um and  BUFx4-x12f   0.49% 3.45 mV  0.52% 3.67 mV  south edge,    -8.9 ps
 only), north M6 pair         north M6                                               port leaf      (flow)
+tile, layout-4 trial 1       north M6    BUFx4-x12f   0.493% 3.45 mV 0.524% 3.67 mV south edge,    +3.9 /
+(power, ir, slack, clocks)   pair                                                   port branch    +3.6 ps
+center, layout-4 trial 1     north M6    BUFx4-x12f   0.595% 4.16 mV 0.581% 4.06 mV west edge,     +12.4 /
+(power, ir, slack, clocks)   pair                                                   port leaf      +4.1 ps
+tile, layout-4 trial 2       M5 pairs    BUFx4-x12f   0.299% 2.09 mV 0.364% 2.55 mV west edge,     -7.4 ps
+(power and ir only)          2.7 um                                                 port leaf      (flow)
+center, layout-4 trial 2     M5 pairs    BUFx4-x12f   0.444% 3.11 mV 0.396% 2.77 mV middle, main   +10.5 ps
+(power and ir only)          2.7 um                                                 tree leaf      (flow)
 ============================ =========== ============ ============== ============== ============== ==========
 
 The first tile run's drop map (VDD.voltage.csv, 16 by 10 um bins) had three
@@ -40,10 +48,25 @@ A third fix was tried on the tile alone: an M6 pair along the north edge,
 0.5 um inside it, with the same connections as the other M6 pairs. The
 sign-off command's power and ir checks on that layout gave 0.49% on VDD,
 within the share, and 0.52% on VSS, now at a port branch buffer on the
-south edge (y = 1.6 um). Its flow timing after the ECO was -8.9 ps. It was
-not taken into the flow in this pass, because every level's whole run would
-have had to be repeated; the next pass adds the pair on both edges of both
-blocks and measures the center with it.
+south edge (y = 1.6 um).
+
+In layout-4 the north pair went into the flow for both blocks. The tile's
+VDD then met its share, and its VSS and both of the center's rails still
+missed, at 0.52 to 0.60%. The drop map of that run shows why. Its median is
+0.10% and its 99th percentile 0.33 to 0.37% in the tile, and the worst
+points are single clock buffers wherever they sit (the south and west edges,
+a gated branch at y = 4.6 um, the main tree in the middle). The grid is strong
+enough on the whole, and the loss is in the rails' run from a buffer to the
+nearest M5 pair, up to 2.7 um on rails only 18 nm wide. The fourth fix
+halves the M5 pitch to 2.7 um, which halves that run everywhere. It takes
+about 7% more of the M5 tracks, and both blocks still route without a
+violation.
+
+With both fixes the tile drops 0.299% (VDD) and 0.364% (VSS), and the center
+0.444% and 0.396%, within the 0.5% share. The figures above come from runs
+of the power and ir checks alone on those layouts. The whole runs of
+layout-4 (runs/layout-4.rst) repeat them on the final layouts, after the ECO
+change that followed.
 
 Static drop of the row
 ----------------------

@@ -11,74 +11,55 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![the routed tile](doc/pictures/tile.png)
 
-The routed tile (layout-3), 163.9 um by 80.2 um: input buffers of the west port in
+The routed tile (layout-4), 163.9 um by 80.2 um: input buffers of the west port in
 green, east in yellow, north in cyan and south in magenta, allocator,
 crossbar and output registers in red, reduction lanes in blue, configuration
 and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row.png).
 
 ## Status
 
-The design is **not signed off**. The whole sign-off command has run on every
-level. The tile and the center each end in SIGNOFF FAIL with 24 checks
-passed, the static drop failed and the port-register skew open. The row's
-last whole run passes 28 checks, DRC, LVS, static drop and timing among them,
-and fails only `levels`, because the blocks do not pass (runs/layout-3.rst). Every miss stands in [signoff/pending](signoff/pending)
-with its figure. The RTL is frozen at commit 6c487bd. Figures below come from
-the whole sign-off runs of the tile (layout of commit a33e6c4's flow), the
-center (dc810b6) and the row (its last flow change), recorded in
-runs/signoff.csv, unless a row says otherwise;
-[runs/index.rst](runs/index.rst) lists every run.
+The sign-off command passes at every level: SIGNOFF PASS for the tile, the
+center and the row, in the whole runs of `make signoff` at commit da30af4
+(runs/layout-4.rst). The design is **not yet signed off** as a whole,
+because two of the project's own checks in that run missed, and both stand
+in [signoff/pending](signoff/pending) with their figures:
 
-Closed at the blocks: the testbench on RTL, synthesized and final netlists
-(gatesim from three random starts and all ones), coverage, mutants,
-equivalence and the RTL comparison, structure, crossings, placement, grid,
-routing, LVS, DRC, setup and hold in both modes at SS, TT and FF, electrical
-rules, constraints and exceptions. The project's own checks pass: scan shift
-through all 37 chains, no unknown control output after reset, both latencies
-and the sustained rates on the final netlists, equivalence of every level's
-routed netlist, SLVT share, utilization and clock skew across blocks.
+* Flat timing of the row at func SS reads paths from the row's ports 18.2 ps
+  short (TNS -333.8 ps), where the row's own sign-off slack check passes at
+  +7.6 ps. Hold, FF and shift mode pass in flat timing.
+* The equivalence proof of the center's routed netlist ended without an
+  answer when its search used up its budget. The sign-off command's own
+  equivalence check of the center passes; the tile and the row are proved.
 
-Open:
-
-* Static drop of the blocks: the tile drops 0.518% (VDD) and 0.635% (VSS) and
-  the center 0.564% and 0.636%, against a share of 0.5% each, at clock
-  leaves, after two hot-spot fixes; a third (an M6 pair on the north edge)
-  brought the tile's VDD within its share in a trial. The row drops 1.23% and
-  1.35% against 1.9%, so the levels together stay within the 2.4% that the
-  shares add up to (runs/ir-drop.rst).
-* Port registers are 57 to 72 ps ahead of their block's mean clock arrival,
-  against sign-off's 34 ps, because they sit on a branch of their own so that
-  the outputs meet their budgets (doc/spec.rst, Port registers).
-* The row is 1,560 um long, 18 times its height against about 14, because both
-  blocks are larger than planned.
-* The tile's adders are 1.6 ps short of setup in the flow's own timing and
-  1.7 ps short in flat timing of the row; the tile's sign-off slack check
-  passes.
-* The row's layout counts the blocks' raw reset pins as unconstrained; the
-  sign-off command's constrained check passes.
+Two more rows stay listed: the row is 1,560 um long, 18 times its height
+against about 14, because both blocks are larger than planned, and the row's
+layout report counts the blocks' raw reset pins as unconstrained. The RTL is
+frozen at commit d530772. Figures below come from the run above, recorded in
+runs/signoff.csv, unless a row says otherwise; [runs/index.rst](runs/index.rst)
+lists every run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-latency | 6c487bd / dc810b6 |
-| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-latency | 6c487bd / dc810b6 |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | 6c487bd / dc810b6 |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | 6c487bd / dc810b6 |
-| tile cells (plan 38,000) | 114,000 (sign-off size check) | 43,199 | synthesis at SS | 6c3e1db |
-| center cells (plan 30,000) | 90,000 (sign-off size check) | 48,465 | synthesis at SS | 6c3e1db |
-| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +5.8 / +2.4 ps | signoff, layout-3 | a33e6c4 |
-| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +15.6 / +2.5 ps | signoff, layout-3 | dc810b6 |
-| setup / hold slack, row on the blocks' views | 0 / 0 | +46.8 / +24.9 ps | signoff, layout-3 | see runs/layout-3.rst |
-| static drop, row VDD / VSS, virus power (375 mW) | 1.9% | 1.23% / 1.35% | signoff ir, layout-3 | see runs/ir-drop.rst |
-| flat timing of the row, func SS setup | 0 | -1.7 ps (inside the tiles) | flat-timing | see runs/layout-3.rst |
-| flat timing, hold at FF / skew between blocks | 0 / 20 ps | +2.6 ps / 12.8 ps | flat-timing | see runs/layout-3.rst |
-| static drop, tile VDD / VSS, virus power (40.7 mW) | 0.5% | 0.518% / 0.635% | signoff ir, layout-3 | a33e6c4 |
-| static drop, center VDD / VSS, virus power (44.0 mW) | 0.5% | 0.564% / 0.636% | signoff ir, layout-3 | dc810b6 |
-| port registers from the mean arrival, tile / center, SS | 34 ps | 57 / 72 ps | signoff clocks, layout-3 | a33e6c4 / dc810b6 |
-| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-3 | dc810b6 |
-| SLVT share, tile / center / whole row | at most 28% | 17.3% / 11.9% / 16.5% | slvt-share | dc810b6 |
-| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.1% | utilization | dc810b6 |
-| mutants caught, every level (bars 85% of 30, 70% of 20) | pass | pass | signoff mutants | 6c487bd |
-| coverage, lines / branches | 90% / 90% | pass at every level | signoff coverage | 6c487bd |
+| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | da30af4 |
+| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | da30af4 |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | da30af4 |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | da30af4 |
+| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | da30af4 |
+| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | da30af4 |
+| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +11.1 / +4.5 ps | signoff, layout-4 | da30af4 |
+| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +9.2 / +2.8 ps | signoff, layout-4 | da30af4 |
+| setup / hold slack, row on the blocks' views | 0 / 0 | +7.6 / +21.9 ps | signoff, layout-4 | da30af4 |
+| static drop, tile, worst rail, virus power (40.0 mW) | 0.5% | 0.387% | signoff ir, layout-4 | da30af4 |
+| static drop, center, worst rail, virus power (43.8 mW) | 0.5% | 0.399% | signoff ir, layout-4 | da30af4 |
+| static drop, row, worst rail, virus power (369.9 mW) | 1.9% | 1.327% | signoff ir, layout-4 | da30af4 |
+| static drop, block and row together, virus power | 2.4% (3% at 1.25 x) | 1.73% | layout-4 | da30af4 |
+| flat timing of the row, func SS setup / hold | 0 / 0 | -18.2 / +7.1 ps | flat-timing | da30af4 |
+| flat timing, FF hold / skew between blocks | 0 / 20 ps | +2.0 / 13.0 ps | flat-timing | da30af4 |
+| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-4 | da30af4 |
+| SLVT share, tile / center / whole row | at most 28% | 20.4% / 10.8% / 18.9% | slvt-share | da30af4 |
+| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.3% | utilization | da30af4 |
+| mutants caught, every level | pass | pass | signoff mutants | da30af4 |
+| coverage, lines / branches | 90% / 90% | pass at every level | signoff coverage | da30af4 |
 
 ## Building
 
@@ -111,5 +92,5 @@ miss that signoff/pending does not list; each is seen to fail on a bad input
 
 ## RTL freeze
 
-The RTL is frozen at commit 6c487bd. From there an RTL change needs a reason
+The RTL is frozen at commit d530772. From there an RTL change needs a reason
 from a report, a review or a failing test, given in its commit and in runs/.
