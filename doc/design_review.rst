@@ -84,7 +84,7 @@ First review
      - The IR-drop shares favoured the wrong level.
      - medium
      - Shares of 1.9% for the row and 0.5% for each block, set again at RTL freeze.
-     - Whole sign-off runs of the blocks (runs/ir-drop.rst): tile 0.518% / 0.635%, center 0.564% / 0.636% (VDD / VSS), both over 0.5%. The row's own drop from its bump feed points is in runs/layout-3.rst. The shares stand as locked.
+     - Whole sign-off runs of layout-4 (runs/ir-drop.rst, runs/layout-4.rst): the worst rail drops 0.387% in the tile, 0.399% in the center and 1.327% in the row from its bump feed points, each within its share, after M5 pairs every 2.7 um and an M6 pair along the north edge of the blocks. The shares stand as locked.
    * - R14
      - The locked cells setting is twice each planned count.
      - low
