@@ -95,7 +95,8 @@ own-checks: flat-timing slvt-share utilization
 
 # Each check is run once on a bad input and must fail there: the flat run
 # with core_clk at half its period and the center's parasitics cut to their
-# first net, the judges on a folder without reports, the tile's pin table with
+# first net, the flat run with the south ports' budget 30 ps over the row's,
+# the judges on a folder without reports, the tile's pin table with
 # one shape moved to M9, and the skew, SLVT and utilization judges with bounds
 # below the measured figures. The pending list is left out, so that every miss
 # prints FAIL.
@@ -110,6 +111,11 @@ checks-faults:
 	python3 checks/flat/judge.py $(FAULT_DIR)/flat func_ff --pending /dev/null > $(FAULT_DIR)/flat.log || true
 	grep '^FAIL     flat-func-ff-setup: WNS -' $(FAULT_DIR)/flat.log
 	grep '^FAIL     flat-func-ff-coverage: [1-9][0-9]* loaded nets' $(FAULT_DIR)/flat.log
+	@mkdir -p $(FAULT_DIR)/budget
+	sed 's/ south 305}/ south 335}/' constraints/row_func.sdc > $(FAULT_DIR)/budget/row_func.sdc
+	$(call flat_runs,$(FAULT_DIR)/budget,func_ss,$(FAULT_DIR)/budget,)
+	python3 checks/flat/judge.py $(FAULT_DIR)/budget func_ss --pending /dev/null > $(FAULT_DIR)/budget.log || true
+	grep '^FAIL     flat-func-ss-setup: WNS -.* worst in from_ports' $(FAULT_DIR)/budget.log
 	python3 checks/flat/judge.py $(FAULT_DIR)/empty func_ss --pending /dev/null > $(FAULT_DIR)/missing.log || true
 	grep '^FAIL     flat-func-ss-hold: no report' $(FAULT_DIR)/missing.log
 	@mkdir -p $(FAULT_DIR)/views

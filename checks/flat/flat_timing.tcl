@@ -45,9 +45,36 @@ proc net_driver {pins} {
   return $drivers
 }
 
+# OpenSTA credits no common clock path to an input or output delay taken from
+# a -reference_pin, so a port path carried the row tree's derates both late at
+# launch and early at capture (about 40 ps at SS). Each budget is taken
+# instead from a generated clock of the same edge at that driver. Both sides
+# of a port path then share the tree up to it, and its pessimism is removed as
+# on any path between two registers.
+proc reference_clock {pin master} {
+  set driver [get_full_name $pin]
+  set name ${master}_at_[string map {/ _ [ _ ] _} $driver]
+  if {[llength [get_clocks -quiet $name]] == 0} {
+    create_generated_clock -name $name -source [get_ports $master] -master_clock [get_clocks $master] \
+      -divide_by 1 $pin
+    foreach check {setup hold} {
+      set_clock_uncertainty -$check [dict get $::clock_uncertainty $master $check] [get_clocks $name]
+    }
+  }
+  return $name
+}
+
 set sdc_text [read_file $::env(SDC)]
 if {[regsub -all {\[get_pins } $sdc_text {[net_driver } sdc_text] == 0} {
   error "$::env(SDC) names no block clock pin"
+}
+if {[regsub -all -- {-clock (\w+) -reference_pin (\$\w+)} $sdc_text {-clock [reference_clock \2 \1]} sdc_text] == 0} {
+  error "$::env(SDC) takes no budget from a reference pin"
+}
+set clock_uncertainty {}
+foreach {line check value clock} [regexp -all -inline -line \
+    {^set_clock_uncertainty -(setup|hold) (\S+) \[get_clocks (\w+)\]$} $sdc_text] {
+  dict set clock_uncertainty $clock $check $value
 }
 set flat_sdc $run_dir/row_$run.sdc
 set out [open $flat_sdc w]
@@ -64,6 +91,7 @@ if {[llength $crossings] == 0} {
   error "$::env(CENTER_SDC) bounds no crossing"
 }
 foreach line $crossings {
+  regsub -all {\[get_clocks (\w+)\]} $line {[get_clocks {\1 \1_at_*}]} line
   eval $line
 }
 
@@ -171,6 +199,16 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} \
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} \
   -format full_clock_expanded > $run_dir/${run}_hold_paths.rpt
 
+# the worst path from the ports and to them, each way
+set port_paths $run_dir/${run}_port_paths.rpt
+file delete $port_paths
+foreach delay {max min} {
+  foreach through [list "-from [list [all_inputs]]" "-to [list [all_outputs]]"] {
+    report_checks -path_delay $delay {*}$through -fields {slew cap fanout} \
+      -format full_clock_expanded >> $port_paths
+  }
+}
+
 # Clock arrivals are taken without the derates, as the row's skew report does,
 # because the hold budgets of the links carry the variation on their own.
 unset_timing_derate
@@ -186,7 +224,7 @@ proc register_clock_pin {pin_name} {
 
 set arrivals {}
 foreach clock {core_clk noc_clk} {
-  foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock [get_clocks "$clock ${clock}_at_*"] -edge_triggered -clock_pins] {
     set name [get_full_name $pin]
     dict lappend arrivals [lindex [split $name /] 0]/$clock [rise_arrival $pin]
   }
