@@ -2,7 +2,10 @@
 EQUIV_DIR = $(BUILD)/equiv
 EQUIV_BLOCK_STAGE ?= eco
 EQUIV_ROW_STAGE ?= route
-EQUIV_WALL_S ?= 1200
+# The checker shares its wall budget out among its searches. With 1200 s the
+# center's search for a relation between the registers ended without an
+# answer, and with 3000 s the center and the tile each proved in about 35 s.
+EQUIV_WALL_S ?= 3000
 EQUIV_RSS_GB ?= 5
 
 EQUIV_LIBS = $(foreach vt,LVT RVT SLVT,$(foreach group,SEQ INVBUF SIMPLE AO OA,\
