@@ -74,7 +74,7 @@ First review
      - A center clock branch matched by cells at SS ran twice as fast at FF as the tiles' branches, and links whose clocks split at the root missed hold.
      - medium
      - The center's branch gets the same wire length and buffer stages as a tile's. The unshared OCV is in the link hold budget.
-     - Flat row timing at SS and FF. Not run yet.
+     - Flat row timing at SS and FF with every block's parasitics (runs/own-checks.rst, on the layouts of layout-4): hold on the four links of the center is +61.9 ps or more at FF and +141.0 ps or more at SS, and adjacent blocks' mean clock arrivals are at most 13.0 ps apart (12.6 ps at SS), against 20 ps.
    * - R12
      - The tile was sized before the scan swap, which put placement at 78%.
      - medium

@@ -86,4 +86,6 @@ allocator-fairness.rst       the reservation for any stalled requester
 layout-3.rst                 the first full sign-off pass and the fixes that followed
 ir-drop.rst                  the blocks' static drop before and after each hot-spot fix
 layout-4.rst                 the second full pass, with every level signed off
+own-checks.rst               port budgets from generated clocks in flat timing, and the
+                             equivalence budget that proves the center
 ============================ ===========================================================

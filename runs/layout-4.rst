@@ -142,4 +142,5 @@ utilization                 tile 74.3% placed (84.4% routed and filled),
 Open after this pass: flat timing at func SS reads the paths from the row's
 ports 18.2 ps short, where the row's own sign-off slack check passes, and
 was not traced further; the center's equivalence proof needs a larger budget
-or a proof by units. Neither was run again.
+or a proof by units. Neither was run again in this pass. Both were taken up
+afterwards on the same layouts (runs/own-checks.rst).
