@@ -123,3 +123,24 @@ made the count zero in that session, but it would time an asynchronous
 reset as data of core_clk and noc_clk, where the sign-off configuration
 lists the resets as a crossing of their own. It was not adopted, and the row
 stays in signoff/pending.
+
+Whole run
+---------
+
+``make signoff THREADS=8`` at commit 963ff3e found no layout input changed
+since layout-4 and took those layouts from the build folder. It ran the
+sign-off command on every level, whose record check compared the figures
+with runs/signoff.csv and passed, and then every own check.
+
+::
+
+   SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS center: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   pass     flat-func-ss-setup: WNS 4.1 ps, TNS 0.0 ps, worst in from_ports
+   pass     flat-func-ff-hold: WNS 2.0 ps, TNS 0.0 ps, worst in inside_u_center
+   pass     equiv_center: 1171 points proved, 21079 registers, in 28 s and 1155 MB
+
+The scan shift, unknown outputs after reset, netlist latencies and
+sustained rates, SLVT share and utilization passed with the figures of
+layout-4. The sign-off figures are those of layout-4.

@@ -18,48 +18,53 @@ and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row
 
 ## Status
 
-The sign-off command passes at every level: SIGNOFF PASS for the tile, the
-center and the row, in the whole runs of `make signoff` at commit da30af4
-(runs/layout-4.rst). The design is **not yet signed off** as a whole,
-because two of the project's own checks in that run missed, and both stand
-in [signoff/pending](signoff/pending) with their figures:
+The whole run of `make signoff` at commit 963ff3e gives SIGNOFF PASS for
+the tile, the center and the row, and every one of the project's own checks
+passes in it (runs/own-checks.rst). That run took the layouts of layout-4
+(runs/layout-4.rst) from the build folder, because no input of theirs had
+changed since they were built from an empty folder, and ran the sign-off
+command, whose record check matched runs/signoff.csv, and the own checks on
+them again.
 
-* Flat timing of the row at func SS reads paths from the row's ports 18.2 ps
-  short (TNS -333.8 ps), where the row's own sign-off slack check passes at
-  +7.6 ps. Hold, FF and shift mode pass in flat timing.
-* The equivalence proof of the center's routed netlist ended without an
-  answer when its search used up its budget. The sign-off command's own
-  equivalence check of the center passes; the tile and the row are proved.
+Two items stay open in [signoff/pending](signoff/pending), so the hand-off
+carries them:
 
-Two more rows stay listed: the row is 1,560 um long, 18 times its height
-against about 14, because both blocks are larger than planned, and the row's
-layout report counts the blocks' raw reset pins as unconstrained. The RTL is
-frozen at commit d530772. Figures below come from the run above, recorded in
-runs/signoff.csv, unless a row says otherwise; [runs/index.rst](runs/index.rst)
-lists every run.
+* The row is 1,560 um long, 18 times its height against about 14, because
+  both blocks are larger than planned (43,199 and 48,465 synthesized cells
+  against 38,000 and 30,000).
+* The row's layout report counts the blocks' raw reset pins as unconstrained
+  endpoints. The views carry the reset synchronizers' recovery checks as
+  setup arcs, and the raw resets have only their one-cycle bound, under which
+  the timer does time them (+333.5 ps at SS). Flat timing with the blocks'
+  own registers counts none.
+
+The RTL is frozen at commit d530772. Figures below come from the run above
+unless a row says otherwise, and [runs/index.rst](runs/index.rst) lists
+every run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | da30af4 |
-| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | da30af4 |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | da30af4 |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | da30af4 |
-| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | da30af4 |
-| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | da30af4 |
-| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +11.1 / +4.5 ps | signoff, layout-4 | da30af4 |
-| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +9.2 / +2.8 ps | signoff, layout-4 | da30af4 |
-| setup / hold slack, row on the blocks' views | 0 / 0 | +7.6 / +21.9 ps | signoff, layout-4 | da30af4 |
-| static drop, tile, worst rail, virus power (40.0 mW) | 0.5% | 0.387% | signoff ir, layout-4 | da30af4 |
-| static drop, center, worst rail, virus power (43.8 mW) | 0.5% | 0.399% | signoff ir, layout-4 | da30af4 |
-| static drop, row, worst rail, virus power (369.9 mW) | 1.9% | 1.327% | signoff ir, layout-4 | da30af4 |
-| static drop, block and row together, virus power | 2.4% (3% at 1.25 x) | 1.73% | layout-4 | da30af4 |
-| flat timing of the row, func SS setup / hold | 0 / 0 | -18.2 / +7.1 ps | flat-timing | da30af4 |
-| flat timing, FF hold / skew between blocks | 0 / 20 ps | +2.0 / 13.0 ps | flat-timing | da30af4 |
-| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-4 | da30af4 |
-| SLVT share, tile / center / whole row | at most 28% | 20.4% / 10.8% / 18.9% | slvt-share | da30af4 |
-| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.3% | utilization | da30af4 |
-| mutants caught, every level | pass | pass | signoff mutants | da30af4 |
-| coverage, lines / branches | 90% / 90% | pass at every level | signoff coverage | da30af4 |
+| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 963ff3e |
+| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 963ff3e |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | 963ff3e |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | 963ff3e |
+| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | 963ff3e |
+| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | 963ff3e |
+| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +11.1 / +4.5 ps | signoff, layout-4 | 963ff3e |
+| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +9.2 / +2.8 ps | signoff, layout-4 | 963ff3e |
+| setup / hold slack, row on the blocks' views | 0 / 0 | +7.6 / +21.9 ps | signoff, layout-4 | 963ff3e |
+| static drop, tile, worst rail, virus power (40.0 mW) | 0.5% | 0.387% | signoff ir, layout-4 | 963ff3e |
+| static drop, center, worst rail, virus power (43.8 mW) | 0.5% | 0.399% | signoff ir, layout-4 | 963ff3e |
+| static drop, row, worst rail, virus power (369.9 mW) | 1.9% | 1.327% | signoff ir, layout-4 | 963ff3e |
+| static drop, block and row together, virus power | 2.4% (3% at 1.25 x) | 1.73% | layout-4 | 963ff3e |
+| flat timing of the row, func SS setup / hold | 0 / 0 | +4.1 / +7.1 ps | flat-timing | 963ff3e |
+| flat timing, FF hold / skew between blocks | 0 / 20 ps | +2.0 / 13.0 ps | flat-timing | 963ff3e |
+| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | equiv | 963ff3e |
+| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-4 | 963ff3e |
+| SLVT share, tile / center / whole row | at most 28% | 20.4% / 10.8% / 18.9% | slvt-share | 963ff3e |
+| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.3% | utilization | 963ff3e |
+| mutants caught, tile / center / row | sign-off's mutants check | 86.7% / 90.0% / 90.0%, pass | signoff mutants | 963ff3e |
+| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | signoff coverage | 963ff3e |
 
 ## Building
 
