@@ -47,6 +47,30 @@ set corner_name [string tolower $corner]
 set library [expr {$corner eq "SS" && ![info exists ::env(VIEWS)] ? "$views/$design.lib" : "$views/${design}_$corner_name.lib"}]
 write_timing_model -library_name ${design}_$corner_name $library
 
+# The raw resets reach only asynchronous reset pins inside the block, but the
+# model writes their recovery checks as setup arcs. A level above, where the
+# resets carry no clock, then counts those pins as unconstrained endpoints.
+# The arcs are given back their own type.
+set text [read_file $library]
+foreach port [get_ports -quiet {core_rst_n noc_rst_n}] {
+  set name [get_name $port]
+  set start [string first "pin(\"$name\") \{" $text]
+  if {$start < 0} {
+    error "no pin $name in $library"
+  }
+  set end [string first "\n    \}\n" $text $start]
+  set group [string range $text $start $end]
+  regsub -all {timing_type : setup_rising;} $group {timing_type : recovery_rising;} group
+  if {[string first "timing_type : recovery_rising;" $group] < 0} {
+    error "no recovery arc on $name in $library"
+  }
+  regsub -all {timing_type : hold_rising;} $group {timing_type : removal_rising;} group
+  set text [string replace $text $start $end $group]
+}
+set out [open $library w]
+puts -nonewline $out $text
+close $out
+
 if {$corner eq "SS"} {
   if {[info exists ::env(VIEWS)]} {
     write_verilog $views/$design.v
