@@ -608,7 +608,9 @@ input delay, maximum           345 ps (the receiver keeps 315 ps)
 ============================== ==========================================
 
 The resets core_rst_n and noc_rst_n are asynchronous. Each is bounded to
-680 ps from its port with no hold check. The paths between core_clk and
+680 ps from its port with no hold check. The blocks' Liberty views carry the
+recovery checks of the reset synchronizers as recovery arcs at core_rst_n and
+noc_rst_n, so that a level above times the raw resets under this bound. The paths between core_clk and
 noc_clk in the bridge are bounded to 680 ps in both directions with no hold
 check. In func mode scan_en holds every scan mux on its functional input, so
 no register takes scan_in and nothing reads scan_out. The scan ports are

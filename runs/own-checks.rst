@@ -3,8 +3,9 @@ Own checks after layout-4
 
 Two of the project's own checks missed in the whole run of layout-4 (flat
 timing at func SS and the center's equivalence proof), and a third item, the
-row's unconstrained reset pins, stood listed without a trace. All three were
-run again on the layouts of layout-4, which did not change.
+row's unconstrained reset pins, stood listed without a trace. The first two
+were run again on the layouts of layout-4, which did not change. The third
+changed the block views, and the row was rebuilt on them.
 
 Flat timing from the row's ports
 --------------------------------
@@ -110,19 +111,27 @@ the tile's changed netlist stays the check's bad input.
 The row's reset pins
 --------------------
 
-The row's route report lists the core_rst_n pin of every block and the
+The row's route report listed the core_rst_n pin of every block and the
 center's noc_rst_n as unconstrained. A session on the routed row with the SS
-views shows why. Each view carries its reset synchronizers' recovery checks
+views showed why. Each view carried its reset synchronizers' recovery checks
 as a setup arc at the pin, and the raw resets have no clock, only the
-set_max_delay bound of one core cycle. The timer does time those paths under
+set_max_delay bound of one core cycle. The timer did time those paths under
 the bound (u_tile_0/core_rst_n +333.5 ps, u_center/noc_rst_n +798.2 ps), but
-the unconstrained count takes an endpoint with a clocked check and an
-unclocked arrival as unconstrained. Flat timing, with the blocks' own
-registers, counts no unconstrained endpoint. An input delay on the resets
-made the count zero in that session, but it would time an asynchronous
-reset as data of core_clk and noc_clk, where the sign-off configuration
-lists the resets as a crossing of their own. It was not adopted, and the row
-stays in signoff/pending.
+the unconstrained count takes an endpoint with a clocked setup check and an
+unclocked arrival as unconstrained. An input delay on the resets also made
+the count zero, but it would have timed an asynchronous reset as data of
+core_clk and noc_clk, where the sign-off configuration lists the resets as a
+crossing of their own.
+
+The view script now gives those arcs their recovery type at every corner.
+With copies of the SS views so edited, the same session counted no
+unconstrained endpoint and reported the paths as recovery checks in the
+asynchronous group with the same slack. After the change the tile's layout
+was rebuilt (its ECO DEF came out identical), the views and the row were
+rebuilt, and the row's route report counts 0 unconstrained endpoints, with
+setup +7.8 ps and hold +72.8 ps as before. The sign-off command's slack
+check on the row now holds 42 items, the recovery checks among them, and
+passes.
 
 Whole run
 ---------
