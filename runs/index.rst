@@ -43,6 +43,7 @@ tile    eco      d530772 (5)    +7.1    0          +5.0     \-       0     84.4%
 center  place    d530772 (5)    -49.9   -35.9      (2)      \-       \-    73.5%       layout-4
 center  eco      d530772 (5)    +0.3    0          +2.0     \-       0     84.9%       layout-4
 row     route    d530772 (5)    +7.8    0          +72.8    0        0     \-          layout-4
+row     route    d530772 (6)    +7.8    0          +72.8    0        0     \-          own-checks
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -69,6 +70,10 @@ to the blocks, on the blocks of the rows above.
 again as d530772 and the commits after it, and layout-4 rebuilt every level
 from an empty build folder on those commits and on the flow changes of that
 pass, at 7 and 8 threads.
+
+(6) The row rebuilt at commit 48551de on block views whose raw reset pins
+carry recovery arcs. The tile's layout was rebuilt at the same time, from an
+unchanged flow, and its ECO DEF came out identical to that of layout-4.
 
 Records
 -------

@@ -133,23 +133,29 @@ setup +7.8 ps and hold +72.8 ps as before. The sign-off command's slack
 check on the row now holds 42 items, the recovery checks among them, and
 passes.
 
-Whole run
----------
+Whole runs
+----------
 
-``make signoff THREADS=8`` at commit 963ff3e found no layout input changed
-since layout-4 and took those layouts from the build folder. It ran the
-sign-off command on every level, whose record check compared the figures
-with runs/signoff.csv and passed, and then every own check.
+``make signoff THREADS=8`` ran twice. At commit 963ff3e it found no layout
+input changed since layout-4 and took every layout from the build folder.
+At commit 48551de it rebuilt the block views and the row on them, and took
+the blocks' layouts of layout-4 (the tile's came out identical when it was
+rebuilt before that run). Each run ran the sign-off command on every level,
+whose record check compared the figures with runs/signoff.csv and passed,
+and then every own check. Both gave the same verdicts and figures, except
+for the row's slack check, which holds the recovery checks in the second:
 
 ::
 
    SIGNOFF PASS tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS center: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
    SIGNOFF PASS row: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS  slack        42 of 42 items passed, 20 s        (row, 48551de)
    pass     flat-func-ss-setup: WNS 4.1 ps, TNS 0.0 ps, worst in from_ports
    pass     flat-func-ff-hold: WNS 2.0 ps, TNS 0.0 ps, worst in inside_u_center
-   pass     equiv_center: 1171 points proved, 21079 registers, in 28 s and 1155 MB
+   pass     equiv_center: 1171 points proved, 21079 registers, in 27 s and 1156 MB
 
 The scan shift, unknown outputs after reset, netlist latencies and
 sustained rates, SLVT share and utilization passed with the figures of
-layout-4. The sign-off figures are those of layout-4.
+layout-4. The sign-off figures are those of layout-4. The row's outline
+(1,560 um, 18 times its height against about 14) stays in signoff/pending.

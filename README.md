@@ -18,25 +18,19 @@ and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row
 
 ## Status
 
-The whole run of `make signoff` at commit 963ff3e gives SIGNOFF PASS for
+The whole run of `make signoff` at commit 48551de gives SIGNOFF PASS for
 the tile, the center and the row, and every one of the project's own checks
-passes in it (runs/own-checks.rst). That run took the layouts of layout-4
-(runs/layout-4.rst) from the build folder, because no input of theirs had
-changed since they were built from an empty folder, and ran the sign-off
-command, whose record check matched runs/signoff.csv, and the own checks on
-them again.
+passes in it (runs/own-checks.rst). That run rebuilt the block views and the
+row, and took the blocks' layouts of layout-4 (runs/layout-4.rst) from the
+build folder, since the flow that made them is unchanged. The tile's layout
+was rebuilt once on the way and came out identical. The sign-off command's
+record check matched runs/signoff.csv at every level.
 
-Two items stay open in [signoff/pending](signoff/pending), so the hand-off
-carries them:
-
-* The row is 1,560 um long, 18 times its height against about 14, because
-  both blocks are larger than planned (43,199 and 48,465 synthesized cells
-  against 38,000 and 30,000).
-* The row's layout report counts the blocks' raw reset pins as unconstrained
-  endpoints. The views carry the reset synchronizers' recovery checks as
-  setup arcs, and the raw resets have only their one-cycle bound, under which
-  the timer does time them (+333.5 ps at SS). Flat timing with the blocks'
-  own registers counts none.
+One item stays open in [signoff/pending](signoff/pending), and the hand-off
+carries it: the row is 1,560 um long, 18 times its height against about 14,
+because both blocks are larger than planned (43,199 and 48,465 synthesized
+cells against 38,000 and 30,000). The outline target is missed, so the
+design is not signed off against every target of the specification.
 
 The RTL is frozen at commit d530772. Figures below come from the run above
 unless a row says otherwise, and [runs/index.rst](runs/index.rst) lists
@@ -44,27 +38,27 @@ every run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 963ff3e |
-| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 963ff3e |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | 963ff3e |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | 963ff3e |
-| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | 963ff3e |
-| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | 963ff3e |
-| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +11.1 / +4.5 ps | signoff, layout-4 | 963ff3e |
-| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +9.2 / +2.8 ps | signoff, layout-4 | 963ff3e |
-| setup / hold slack, row on the blocks' views | 0 / 0 | +7.6 / +21.9 ps | signoff, layout-4 | 963ff3e |
-| static drop, tile, worst rail, virus power (40.0 mW) | 0.5% | 0.387% | signoff ir, layout-4 | 963ff3e |
-| static drop, center, worst rail, virus power (43.8 mW) | 0.5% | 0.399% | signoff ir, layout-4 | 963ff3e |
-| static drop, row, worst rail, virus power (369.9 mW) | 1.9% | 1.327% | signoff ir, layout-4 | 963ff3e |
-| static drop, block and row together, virus power | 2.4% (3% at 1.25 x) | 1.73% | layout-4 | 963ff3e |
-| flat timing of the row, func SS setup / hold | 0 / 0 | +4.1 / +7.1 ps | flat-timing | 963ff3e |
-| flat timing, FF hold / skew between blocks | 0 / 20 ps | +2.0 / 13.0 ps | flat-timing | 963ff3e |
-| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | equiv | 963ff3e |
-| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-4 | 963ff3e |
-| SLVT share, tile / center / whole row | at most 28% | 20.4% / 10.8% / 18.9% | slvt-share | 963ff3e |
-| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.3% | utilization | 963ff3e |
-| mutants caught, tile / center / row | sign-off's mutants check | 86.7% / 90.0% / 90.0%, pass | signoff mutants | 963ff3e |
-| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | signoff coverage | 963ff3e |
+| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 48551de |
+| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 48551de |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | 48551de |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | 48551de |
+| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | 48551de |
+| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | 48551de |
+| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +11.1 / +4.5 ps | signoff, layout-4 | 48551de |
+| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +9.2 / +2.8 ps | signoff, layout-4 | 48551de |
+| setup / hold slack, row on the blocks' views | 0 / 0 | +7.6 / +21.9 ps | signoff, layout-4 | 48551de |
+| static drop, tile, worst rail, virus power (40.0 mW) | 0.5% | 0.387% | signoff ir, layout-4 | 48551de |
+| static drop, center, worst rail, virus power (43.8 mW) | 0.5% | 0.399% | signoff ir, layout-4 | 48551de |
+| static drop, row, worst rail, virus power (369.9 mW) | 1.9% | 1.327% | signoff ir, layout-4 | 48551de |
+| static drop, block and row together, virus power | 2.4% (3% at 1.25 x) | 1.73% | layout-4 | 48551de |
+| flat timing of the row, func SS setup / hold | 0 / 0 | +4.1 / +7.1 ps | flat-timing | 48551de |
+| flat timing, FF hold / skew between blocks | 0 / 20 ps | +2.0 / 13.0 ps | flat-timing | 48551de |
+| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | equiv | 48551de |
+| row length | about 14 x 86.4 um | 1,560 um (18 x) | layout-4 | 48551de |
+| SLVT share, tile / center / whole row | at most 28% | 20.4% / 10.8% / 18.9% | slvt-share | 48551de |
+| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 74.3% | utilization | 48551de |
+| mutants caught, tile / center / row | sign-off's mutants check | 86.7% / 90.0% / 90.0%, pass | signoff mutants | 48551de |
+| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | signoff coverage | 48551de |
 
 ## Building
 
