@@ -33,3 +33,7 @@ top_layer = "M7"
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+[[goal]]
+figure = "die_area_um2"
+max = 16060

@@ -73,3 +73,7 @@ max = 5
 [[goal]]
 figure = "bench_reduce_latency_cycles"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 134820

@@ -27,3 +27,7 @@ top_layer = "M6"
 workload = "test=virus"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+[[goal]]
+figure = "die_area_um2"
+max = 13150
