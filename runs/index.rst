@@ -93,4 +93,11 @@ ir-drop.rst                  the blocks' static drop before and after each hot-s
 layout-4.rst                 the second full pass, with every level signed off
 own-checks.rst               port budgets from generated clocks in flat timing, and the
                              equivalence budget that proves the center
+hotspot-1-m7-pitch.rst       M7 pairs every 5.4 um, centered in the block width
+hotspot-2-port-buffers.rst   port clock branches built from the main tree's buffers
+hotspot-3-row-margins.rst    no cells in the row's margin rows next to the blocks
+hotspot-4-north-m6-pair.rst  one more M6 pair along the north edge of both blocks
+hotspot-5-m5-pitch.rst       M5 pairs every 2.7 um
+hotspots.rst                 the order of the hot-spot fixes and each level's drop after
+                             each, against 3% at 1.25 times the virus power
 ============================ ===========================================================

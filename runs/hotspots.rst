@@ -1,0 +1,136 @@
+Hot-spot fixes
+==============
+
+The sign-off command's ir check computes the static drop of each level at
+the power of the virus window of the bench's virus run. The blocks are fed at
+their M7 pins and the row at the 558 feed points of each rail's bumps. Each
+block's share is 0.5% of the supply and the row's 1.9%. The limit is 3% per
+rail at 1.25 times the virus power, so the shares add up to 2.4% at the virus
+power, which is what the check computes. The fixes so far add straps, build
+the port clock branches from smaller buffers and keep cells out of two margin
+rows of the row. None moves a bump or grows an outline.
+
+Fixes
+-----
+
+Each fix has a record of its own with the cause, the change, the report
+lines and the figures before and after.
+
+=== ====== ======================================================= ======= =============================================
+fix level  change                                                  commit  record
+=== ====== ======================================================= ======= =============================================
+1   blocks M7 pairs every 5.4 um, centered in the width            553953b Hot-spot fix 1: M7 pitch
+2   blocks port clock branches built from the main tree's buffers  553953b Hot-spot fix 2: port branch buffers
+3   row    no cells in the margin rows next to the blocks          553953b Hot-spot fix 3: margin rows of the row
+4   blocks one more M6 pair along the north edge                   bed539d Hot-spot fix 4: M6 pair along the north edge
+5   blocks M5 pairs every 2.7 um                                   bed539d Hot-spot fix 5: M5 pitch
+=== ====== ======================================================= ======= =============================================
+
+Fixes 1 to 3 went in with one commit and fixes 4 and 5 with another, so the
+order within a commit follows the runs. The tile's first whole run had the
+M7 pairs every 10.8 um and BUFx12f to BUFx24 at its port leaves, and the
+center's first whole run already had the 5.4 um pitch with those leaves, so
+fix 1 came first and fix 2 second. The row's fix was judged on a row laid out
+on the blocks of T3 and C2, which carry fixes 1 and 2. Fix 4 was tried on the
+tile after those runs and went into both blocks in layout-4, and fix 5
+followed on the drop map of that layout.
+
+Runs
+----
+
+Commits c04d37f, a33e6c4, dc810b6, fd8db0c and 6b7e3f0 are not in the
+history. Their final state was committed again as d530772 and the commits
+after it (Runs, note 5).
+
+===== ======== ================================================ ======================= ===============================
+run   level    layout                                           checks                  record
+===== ======== ================================================ ======================= ===============================
+T1    tile     flow of 40fc4cc, rebuilt at fa1c93c              whole run               First full sign-off pass
+C1    center   flow of c04d37f                                  whole run               Static drop of the blocks
+T3    tile     flow of a33e6c4, with the ECO stage              whole run               First full sign-off pass
+C2    center   flow of dc810b6                                  whole run               First full sign-off pass
+R1    row      flow of fd8db0c                                  whole run               First full sign-off pass
+R2    row      flow of 6b7e3f0, on the blocks of T3 and C2      whole run               First full sign-off pass
+TN    tile     layout-3 flow with the north M6 pair             power, ir               Static drop of the blocks
+P1    blocks   layout-4 flow with the north M6 pair             power, ir, slack,       Static drop of the blocks
+                                                                clocks
+P2    blocks   P1 with M5 pairs every 2.7 um                    power, ir               Static drop of the blocks
+W     every    layouts of layout-4, row rebuilt at 48551de      whole run at 48551de    Own checks after layout-4
+===== ======== ================================================ ======================= ===============================
+
+In the records of the fixes, not measured means that no run measured the
+figure in that state, and not recorded means that a run measured it but the
+records keep no figure. A figure marked flow is the layout flow's own, from
+its stage reports in the table of layout runs in Runs, and not the sign-off
+command's. A setup figure of a mode and corner is the sign-off command's
+setup figure for it, the least of its setup, output setup and recovery items,
+and a hold figure the least of its hold and output hold items. The worst
+setup and hold are the least over both modes and every corner.
+
+Drop after each fix
+-------------------
+
+Each line gives the drop at virus power, VDD / VSS, as it stood after the
+fix and before the next one.
+
+============================ ======= ================ ================ ================== ===========
+after                        commit  tile VDD / VSS   center VDD / VSS row VDD / VSS      runs
+============================ ======= ================ ================ ================== ===========
+each level's first run (1)   \-      0.759% / 0.652%  not measured     within 1.9% (2) /  T1, R1
+                                                                       4.77%
+fix 1, M7 pitch              553953b not measured     0.587% / 0.569%  see note (1)       C1
+fix 2, port branch buffers   553953b 0.518% / 0.635%  0.564% / 0.636%  see note (1)       T3, C2
+fix 3, row margin rows       553953b 0.518% / 0.635%  0.564% / 0.636%  1.23% / 1.35%      T3, C2, R2
+fix 4, north M6 pair         bed539d 0.493% / 0.524%  0.595% / 0.581%  not measured       P1
+fix 5, M5 pitch              bed539d 0.299% / 0.364%  0.444% / 0.396%  not measured       P2
+============================ ======= ================ ================ ================== ===========
+
+(1) The tile's first whole run came before fix 1, and the row's first drop
+figures (R1) before fix 3. The records do not place R1 against fixes 1 and
+2. The center's first whole run came after fix 1.
+
+(2) R1's VDD drop passed, and its figure is not recorded.
+
+The tile north pair trial TN, on layout-3, gave 0.49% / 0.52%. Fix 3 does
+not touch the blocks, so their figures on that line are those of the line
+above.
+
+Last whole run
+--------------
+
+The whole runs at commit 48551de (W), on the layouts of layout-4, with fix 5
+and the ECO and clock changes that followed it, gave SIGNOFF PASS at every
+level. Static drop scales with current, so the drop at 1.25 times the virus
+power is the computed drop scaled by 1.25, and no run was made at that power.
+The scaled figures and the sums are computed from the reports' unrounded
+figures.
+
+======= ===== =========== =========== ==========
+level   rail  virus power 1.25 times  share
+======= ===== =========== =========== ==========
+tile    VDD   0.321%      0.401%      0.5%
+tile    VSS   0.387%      0.484%      0.5%
+center  VDD   0.373%      0.466%      0.5%
+center  VSS   0.399%      0.498%      0.5%
+row     VDD   1.213%      1.516%      1.9%
+row     VSS   1.327%      1.659%      1.9%
+======= ===== =========== =========== ==========
+
+=============== ===== =========== =========== ===================
+levels          rail  virus power 1.25 times  limit, virus / 1.25
+=============== ===== =========== =========== ===================
+tile and row    VDD   1.534%      1.917%      2.4% / 3%
+tile and row    VSS   1.714%      2.143%      2.4% / 3%
+center and row  VDD   1.586%      1.982%      2.4% / 3%
+center and row  VSS   1.726%      2.158%      2.4% / 3%
+=============== ===== =========== =========== ===================
+
+The drops of the levels add. Each sum adds the worst point of a block to the
+worst point of the row, which lie at different places, so it bounds the drop
+at any point. Every sum is within 3% per rail at 1.25 times the virus power,
+and the largest, 2.158% on VSS through the center, leaves 0.84%. The same
+runs met setup and hold in both modes at SS and FF at every level. The least
+setup slack was +11.1 ps in the tile, +9.2 ps in the center and +7.6 ps in
+the row, each in func mode at SS, with at least +270.9 ps in shift mode. The
+least hold slack was +4.5 ps, +2.8 ps and +21.9 ps, each at FF and the same
+in both modes.
