@@ -62,6 +62,21 @@ $(LAYOUT)/$(1)/place/$(1).png: $(LAYOUT)/$(1)/place/layout.odb flow/picture.tcl
 		PICTURE=$$(abspath $$@) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 		$(OPENROAD) -gui -exit flow/picture.tcl > $(LAYOUT)/$(1)/place/picture.log 2>&1
 
+# inserted cells by kind, and the hold buffers by what they pad, at any
+# saved stage, with a map of the global router's overflow where the stage has
+# a congestion report
+CENSUS_STAGE ?= eco
+$(LAYOUT)/$(1)/$$(CENSUS_STAGE)/census.rpt: $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/layout.odb flow/census.tcl
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk defines it"; exit 1; }
+	$$(call layout_env,$(1),$(2),$(3),$(4)) CENSUS_STAGE=$$(CENSUS_STAGE) $(PNR) -exit flow/census.tcl \
+		> $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/census.log 2>&1 || { tail -n 20 $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/census.log; exit 1; }
+	@if [ -f $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/congestion.rpt ]; then \
+		python3 flow/congestion_map.py --report $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/congestion.rpt \
+			--def $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/layout.def --png $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/congestion.png \
+			>> $$@ || exit 1; fi
+	@cat $$@
+
+layout-$(1)-census: $(LAYOUT)/$(1)/$$(CENSUS_STAGE)/census.rpt
 layout-$(1)-floorplan: $(LAYOUT)/$(1)/floorplan/layout.odb
 layout-$(1)-grid: $(LAYOUT)/$(1)/grid/layout.odb
 layout-$(1)-place: $(LAYOUT)/$(1)/place/layout.odb
@@ -73,7 +88,7 @@ layout-$(1)-detail: $(LAYOUT)/$(1)/detail/layout.odb
 layout-$(1)-eco: $(LAYOUT)/$(1)/eco/layout.odb
 layout-$(1): layout-$(1)-place layout-$(1)-picture
 
-.PHONY: layout-$(1)-floorplan layout-$(1)-grid layout-$(1)-place layout-$(1)-picture layout-$(1)-clock layout-$(1)-route layout-$(1)-detail layout-$(1)-eco layout-$(1)-abstract layout-$(1)
+.PHONY: layout-$(1)-census layout-$(1)-floorplan layout-$(1)-grid layout-$(1)-place layout-$(1)-picture layout-$(1)-clock layout-$(1)-route layout-$(1)-detail layout-$(1)-eco layout-$(1)-abstract layout-$(1)
 endef
 
 $(eval $(call block_rules,tile,switch_tile,$(TILE_NETLIST),$(SDC_TILE)))
