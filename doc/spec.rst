@@ -468,6 +468,42 @@ scan_en and the scan pins on the south edge. Link pins use M4 and M6, and each
 east tx pin of tile i lies at the height of the matching west rx pin of tile
 i + 1. North and south pins use M5.
 
+Center
+~~~~~~
+
+The center is 200.232 um wide and 80.19 um tall. Its width is the one at
+which its cells, with every flop taken as its scan twin, fill 68% of the
+block (67.9% after the scan swap and the taps). The west and east links
+take their edges as a tile's do, rx pins in the lower half of the west edge
+and tx pins in its upper half, so that each link meets tile 3 and tile 4 at
+the heights of their pins. The NoC port lies in the middle of the south
+edge at a pitch of 0.144 um: noc_rx_* west of the two clock pins, which sit
+at the middle of the edge, and noc_tx_* east of them. core_rst_n, scan_en
+and chains 0 and 1 lie west of the NoC pins, and noc_rst_n and chains 2 to 4
+east of them. The north edge has no pins.
+
+No region holds a unit of the center. Global placement sets them from the
+pins and the data flow, at a density of 0.70 in place of 0.74, because the
+horizontal layers overflowed where the bridge and the links meet in the
+south half. The link port registers sit in bands 2.43 um deep along the
+west and east edges, each beside its pin. The bridge takes the south third
+of the block and a strip along the east edge. Its input registers and
+ingress FIFO lie along the south edge under and west of the noc_rx pins,
+and its egress banks and noc_tx registers fill the south-east quarter. The
+NoC port registers have no band, since they stay on the noc_clk tree. Above
+the bridge, the input buffers of the three ports share the middle band. The
+reduction lanes and result slots take the north middle, the allocator the
+north-west corner beside the west link's output registers, and the group
+table and configuration registers the west end.
+
+.. figure:: pictures/center.png
+
+   The routed center (layout-4), 200.2 um by 80.2 um: input buffers of the
+   west link in green, east link in yellow and the core's NoC port in cyan,
+   the NoC bridge (FIFOs, beat registers and reset handshake) in magenta,
+   allocator, crossbar and output registers in red, reduction in blue,
+   configuration and group table in orange.
+
 Timing budgets
 --------------
 

@@ -125,10 +125,39 @@ endef
 
 $(foreach level,tile center row,$(eval $(call picture_rule,$(level))))
 
-handoff: handoff-tile handoff-center handoff-row layout-row-skew \
-	$(foreach level,tile center row,$(LAYOUT)/$(level)/$(level).png)
+# pin orders, committed in doc/pins and compared with the routed layouts at
+# every hand-off; make pin-orders rewrites them after a layout change
+PIN_ORDERS := doc/pins
+pin_order_file = $(HANDOFF)/$(1)/switch_$(1)_pins.csv
 
-.PHONY: handoff
+define pin_order_rule
+$(call pin_order_file,$(1)): $(call final_database,$(1)) flow/pin_order.py
+	@mkdir -p $$(@D)
+	python3 flow/pin_order.py $(LAYOUT)/$(1)/final.def $$@
+
+pin-orders-check-$(1): $(call pin_order_file,$(1))
+	@test -f $(PIN_ORDERS)/switch_$(1).csv || { echo "FAIL  $(PIN_ORDERS)/switch_$(1).csv is missing: run make pin-orders"; exit 1; }
+	@diff $(PIN_ORDERS)/switch_$(1).csv $$< > $(HANDOFF)/$(1)/pins.diff \
+		|| { head -n 10 $(HANDOFF)/$(1)/pins.diff; \
+			echo "FAIL  $(PIN_ORDERS)/switch_$(1).csv differs from the routed $(1) in $$$$(grep -c '^[<>]' $(HANDOFF)/$(1)/pins.diff) lines: run make pin-orders and commit the result"; \
+			exit 1; }
+	@echo "pass  $(PIN_ORDERS)/switch_$(1).csv matches the routed $(1)"
+
+.PHONY: pin-orders-check-$(1)
+endef
+
+$(foreach level,tile center row,$(eval $(call pin_order_rule,$(level))))
+
+pin-orders-check: pin-orders-check-tile pin-orders-check-center pin-orders-check-row
+
+pin-orders: $(foreach level,tile center row,$(call pin_order_file,$(level)))
+	@mkdir -p $(PIN_ORDERS)
+	for level in tile center row; do cp $(HANDOFF)/$$level/switch_$${level}_pins.csv $(PIN_ORDERS)/switch_$$level.csv; done
+
+handoff: handoff-tile handoff-center handoff-row layout-row-skew \
+	$(foreach level,tile center row,$(LAYOUT)/$(level)/$(level).png) pin-orders-check
+
+.PHONY: handoff pin-orders pin-orders-check
 
 # the bump feed points of the row for sign-off, generated from the row's
 # die and the bump map, and committed

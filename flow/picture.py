@@ -19,7 +19,8 @@ GROUPS = {
     "center": [
         (["*g_buffer[0]*", "*g_input[0]*"], "west"),
         (["*g_buffer[1]*", "*g_input[1]*"], "east"),
-        (["*g_buffer[2]*", "*g_input[2]*", "*u_noc_bridge*"], "noc"),
+        (["*g_buffer[2]*", "*g_input[2]*"], "noc"),
+        (["*u_noc_bridge*"], "bridge"),
         (["*g_output*", "*u_switch_allocator*", "*result_*"], "allocator"),
         (["*u_reduction_unit*"], "reduction"),
         (["*u_config_registers*", "*u_group_table*", "*u_center_route*"], "configuration"),
@@ -35,6 +36,7 @@ COLORS = {
     "north": (40, 200, 220),
     "south": (220, 60, 220),
     "noc": (40, 200, 220),
+    "bridge": (220, 60, 220),
     "allocator": (230, 50, 40),
     "reduction": (30, 110, 230),
     "configuration": (250, 140, 30),

@@ -1,0 +1,403 @@
+Nipawin-NOC integration notes
+=============================
+
+The switch row (``switch_row``) is handed to chip integration as a hard
+macro 1,560.384 um long and 86.4 um tall, placed between an engine row to
+the north and a memory-tile row to the south. Eight switch tiles and the
+center sit in one line inside it, with the row's port buffers, clock tree
+and repeaters in the margins above and below them. The structure and the
+rules behind these notes are given in the Nipawin-NOC switch row
+specification, and the ports, protocols and reset outcomes in the
+Nipawin-NOC interface description.
+
+Figures taken from a layout change when the layout is rebuilt. They are
+kept in the tables below, and each table names the run (a record in
+``runs/``) and the report that it comes from.
+
+Views
+-----
+
+``make handoff`` builds these views for the row, the tile and the center,
+and checks the committed pin orders against the routed layouts.
+
+================================ ===================================================
+view                             file, for LEVEL tile, center or row
+================================ ===================================================
+layout                           ``build/layout/LEVEL/final.gds``
+abstract                         ``build/handoff/LEVEL/switch_LEVEL.lef``
+timing models, SS, TT and FF     ``build/handoff/LEVEL/switch_LEVEL_ss.lib`` (and
+                                 ``_tt``, ``_ff``)
+netlist                          ``build/handoff/LEVEL/switch_LEVEL.v``
+parasitics                       ``build/handoff/LEVEL/switch_LEVEL.spef``
+constraints, func and shift      ``build/handoff/LEVEL/switch_LEVEL_func.sdc`` (and
+                                 ``_shift``)
+pin order                        ``doc/pins/switch_LEVEL.csv``
+================================ ===================================================
+
+Each timing model is written from the routed level and its extracted
+parasitics, in a session that loads one corner only. Its constraints leave
+out the input driving cells, which the model would otherwise count into
+each arc, and the scan case analysis, so that the model keeps the scan
+paths for shift mode. The row's models are written on the blocks' models of
+the same corner. The row's GDS holds the blocks' GDS. The row's abstract
+obstructs M1 to M8 over the whole outline and gives the supply straps on M9
+as its supply pins.
+
+Placement
+---------
+
+The row is built in orientation N. The engine ports (``north{i}_*``) are on
+the north edge, the memory-tile ports (``south{i}_*``), the chip NoC port,
+the clocks, the resets and the scan ports on the south edge. The east and
+west edges carry no pins. Its height is the array's row pitch, and its
+margins and channels are given in the specification (Floorplan). The row
+routes signals on M2 to M7, and M8 and M9 carry power only.
+
+Outline and blocks, layout-4 (``build/layout/row/final.def``). All blocks
+span y = 4.59 um to 84.78 um.
+
+=========== ============ ============ ==========================
+instance    x from, um   x to, um     size, um
+=========== ============ ============ ==========================
+u_tile_0    2.700        166.644      163.944 by 80.19
+u_tile_1    172.044      335.988      163.944 by 80.19
+u_tile_2    341.388      505.332      163.944 by 80.19
+u_tile_3    510.732      674.676      163.944 by 80.19
+u_center    680.076      880.308      200.232 by 80.19
+u_tile_4    885.708      1,049.652    163.944 by 80.19
+u_tile_5    1,055.052    1,218.996    163.944 by 80.19
+u_tile_6    1,224.396    1,388.340    163.944 by 80.19
+u_tile_7    1,393.740    1,557.684    163.944 by 80.19
+row         0            1,560.384    1,560.384 by 86.4 (134,817 um2)
+=========== ============ ============ ==========================
+
+Pin orders
+----------
+
+The pin orders of the row, the tile and the center are written from each
+level's routed DEF by ``flow/pin_order.py`` and committed as
+``doc/pins/switch_row.csv``, ``doc/pins/switch_tile.csv`` and
+``doc/pins/switch_center.csv``. The first line of each file says that it is
+generated, the second gives the die and the number of pins, and the third
+names the columns. One line follows for each signal pin, sorted by side and
+order. Supply pins are not listed (see Supply).
+
+=========== =================================================================
+column      meaning
+=========== =================================================================
+pin         port name, with its bit index as in the netlist
+direction   input or output
+side        north, east, south or west, the edge of the die nearest the
+            pin shape
+order       position along the side, counted from 0, west to east on the
+            north and south edges and south to north on the east and west
+            edges
+layer       metal layer of the pin shape
+x_um, y_um  center of the pin shape, in um from the lower left corner of
+            the die
+=========== =================================================================
+
+``make handoff`` writes the files again from the current layouts into
+``build/handoff/LEVEL/switch_LEVEL_pins.csv`` and fails when one differs
+from its committed copy. After a layout change, ``make pin-orders`` rewrites
+the committed files, which are then committed with the change.
+
+The row's ports are on M5, and each lies at the x of the block pin that it
+serves, so the north and south ports of each tile follow the order of that
+tile's pins. The ports that reach several blocks (core_clk, noc_clk,
+core_rst_n, noc_rst_n and scan_en) enter beside the center's pins in the
+middle of the south edge. In layout-4 the NoC pins run from x = 737.724 um
+(``noc_rx_*``) to 822.540 um (``noc_tx_*``), with core_clk at 780.060 um and
+noc_clk at 780.204 um between them, core_rst_n at 736.860 um and noc_rst_n
+at 822.684 um.
+
+Clocks
+------
+
+core_clk enters the south edge under the center's clock pin. The row drives
+it to the nine block pins through a balanced tree of BUFx12f buffers in the
+south margin: the root, four trunk buffers and a half tap toward each half
+(between tiles 1 and 2 and between tiles 5 and 6), a trunk buffer and a pair
+tap toward each pair of tiles, and a leaf beside each block's clock pin.
+Each block pin is thus nine buffers from the port. The center's branch has
+the same stages as a tile's, folded under the center, and its legs are
+longer where its taps drive one arm instead of two, so that it loads like a
+tile's branch. The trunk nets take double spacing on M4 and M6. Each block
+builds the tree behind its clock pin, with the port registers on a separate
+branch (specification, Port registers).
+
+noc_clk enters beside core_clk and drives the center's noc_clk pin through a
+single BUFx12f buffer in the margin.
+
+Arrival at the block clock pins, from the clock ports, with extracted wires
+and without derates. The pin figures of core_clk are from own-checks
+(``build/layout/row/route/skew_ss.rpt`` and ``skew_ff.rpt``), and those of
+noc_clk from the flat timing of own-checks (``build/checks/flat/func_ss.rpt``
+and ``func_ff.rpt``).
+
+========================= ==================== ====================
+figure                    SS                   FF
+========================= ==================== ====================
+core_clk at the nine pins 294.2 to 296.5 ps    188.2 to 195.6 ps
+skew across the nine pins 2.3 ps               7.5 ps
+slew at the nine pins     18.8 to 20.0 ps      12.0 to 13.1 ps
+noc_clk at u_center       28.9 ps              16.8 ps
+========================= ==================== ====================
+
+Arrival at the registers inside the blocks, from the clock ports, in the flat
+timing of own-checks (``build/checks/flat/func_ss.rpt`` and
+``func_ff.rpt``), without derates. The tile rows give the range over the
+eight tiles.
+
+===================== ====================== ======================
+registers             SS, min to max (mean)  FF, min to max (mean)
+===================== ====================== ======================
+tile, core_clk        451.2 to 535.7 ps      281.1 to 331.7 ps
+                      (510.1 to 512.2 ps)    (313.3 to 315.9 ps)
+center, core_clk      448.6 to 542.3 ps      287.4 to 340.5 ps
+                      (522.8 ps)             (326.3 ps)
+center, noc_clk       204.8 to 224.0 ps      117.1 to 132.6 ps
+                      (216.0 ps)             (123.1 ps)
+===================== ====================== ======================
+
+The mean arrivals of adjacent blocks differ by at most 12.6 ps at SS and
+13.0 ps at FF in the same run, against the 20 ps that the link budgets
+allow.
+
+The row's port budgets count from the clock pin of the block that the port
+serves, not from the core_clk port. A neighbor's launch or capture
+toward ``north{i}`` or ``south{i}`` is therefore timed against the edge at
+``u_tile_i/core_clk``, which follows the core_clk port by the pin figures
+above. The chip's clock distribution must give the neighbors' clocks that
+alignment, or the neighbors' budgets must take up the difference.
+
+Resets
+------
+
+core_rst_n and noc_rst_n are active-low asynchronous inputs beside the
+center's pins. Each reaches its blocks' reset pins through port buffers and
+repeaters only (core_rst_n all nine blocks, noc_rst_n the center), and each
+block synchronizes it. The row's constraints bound each path to 680 ps from
+its port with no hold check, and the blocks' timing models carry the reset
+synchronizers' recovery checks at those pins. In the flat timing of
+own-checks, core_rst_n reaches the synchronizer of u_tile_7, the farthest,
+with 64.8 ps to spare at SS in shift mode
+(``build/checks/flat/shift_ss.rpt``).
+
+The chip must keep to these rules:
+
+* Either reset is held for at least the minimum lengths of the
+  specification (Resets), while both clocks run. All registers but the
+  reset synchronizers are reset synchronously, at an edge of their clock.
+* The resets may be asserted and released alone or together, in any order.
+  A link is safe for any order of its two sides' resets (specification,
+  Links and flits), and with both resets the later release counts
+  (specification, NoC bridge, Resets and flushes).
+* The chip NoC holds noc_rx_tvalid low while noc_rst_n is asserted.
+* A neighbor that is reset holds its ``up`` wires low for at least three
+  core_clk cycles (interface description, Link signals).
+
+What each reset does alone, seen at the ports, is given in the interface
+description (Outcomes where requests meet) and in the bridge's table of
+outcomes (specification, NoC bridge, Resets and flushes). The bench runs
+``reset`` and ``reset +seed=4`` apply each reset alone in mid-traffic, with
+an access in the first cycle after it ends. The run ``reset_min`` applies the
+resets at their minimum lengths, together from the start state and alone in
+each cycle of a transfer between the clocks. The sign-off command runs them
+on the RTL and on the final netlists.
+
+Supply
+------
+
+The bump map is fixed by the package. It is set in the flow's settings and
+in ``signoff/row_bumps.toml``, which ``make bump-sources`` generates from it.
+
+=============== ===============================================================
+item            value
+=============== ===============================================================
+bump columns    from x = 12.5 um every 25 um, 62 columns over the row
+bump rows       y = 18.2 um and 68.2 um
+nets            columns alternate VDD (the first) and VSS, both bumps of a
+                column on one net, so each rail's bumps are 50 um apart
+bump            a 16 um pad over three M9 straps of its net, at x - 6, x and
+                x + 6 um
+M9              straps 1.6 um wide over the height of the row, power only
+M8              pairs of 1.6 um straps every 10.8 um from y = 8.0 um over the
+                blocks, a pair of 0.9 um straps in the south margin and one of
+                0.3 um straps in the north margin, power only
+M7              a strap pair in each channel and end margin, and pairs every
+                10.8 um in the margins
+blocks          M7 strap pairs every 5.4 um, joined to the row's M8 through
+                the blocks' M7 supply pins
+=============== ===============================================================
+
+The row's supply pins are its M9 straps, which the chip's bumps land on:
+94 VDD and 93 VSS straps in the abstract of own-checks. The blocks' supply
+pins are their M7 straps (31 VDD and 30 VSS shapes in the tile, 37 and 37
+in the center, layout-4). The abstracts give no other supply pin.
+
+Each level's share of the static drop at the power-virus power is a locked
+limit of its sign-off configuration. The shares add up to 2.4% of the
+supply at the virus power, which is 3% at 1.25 times that power, so no part
+of the limit is left for the bumps, the package or the chip above the bump
+feed points. Sign-off feeds each block at its M7 pins and the row at nine
+points of each bump (558 points a net) as ideal sources.
+
+Static drop at the virus power, layout-4 (``build/signoff/LEVEL/report.json``
+of the whole run at commit 48551de). The figures are percent of the 0.70 V
+supply of the typical corner, at which sign-off computes power.
+
+======== ====== ============ ================= =================
+level    share  power        VDD               VSS
+======== ====== ============ ================= =================
+tile     0.5%   40.05 mW     0.321% (2.24 mV)  0.387% (2.71 mV)
+center   0.5%   43.80 mW     0.373% (2.61 mV)  0.399% (2.79 mV)
+row      1.9%   369.87 mW    1.213% (8.49 mV)  1.327% (9.29 mV)
+======== ====== ============ ================= =================
+
+The worst rails of a block and of the row add up to 1.71% (tile) and 1.73%
+(center), against 2.4%. The row's power counts each block with the power of
+its own run.
+
+Port budgets and timing
+-----------------------
+
+The row's ports take the row budgets of the specification (Timing budgets),
+in and out, with a minimum delay of 0 ps. The constraints drive each input
+from a BUFx4_ASAP7_75t_R and load each output with 5 fF.
+
+================================= ========= ==================================
+ports                             clock     budget counts from
+================================= ========= ==================================
+``north{i}_*``, ``south{i}_*``    core_clk  ``u_tile_i/core_clk``
+``noc_rx_*``, ``noc_tx_*``        noc_clk   ``u_center/noc_clk``
+scan chains 4i to 4i+3            core_clk  ``u_tile_i/core_clk``
+scan chains 32 to 35              core_clk  ``u_center/core_clk``
+scan chain 36                     noc_clk   ``u_center/noc_clk``
+core_rst_n, noc_rst_n             none      the port, 680 ps, no hold check
+scan_en                           none      held by case analysis, 0 in func
+                                            and 1 in shift
+================================= ========= ==================================
+
+Three runs time the ports:
+
+* The sign-off command on the row (``signoff/row.toml``) times it in func
+  and shift mode at SS, TT and FF, with the row's extracted parasitics and
+  the blocks' timing models of each corner. Its worst setup slack is
+  +7.6 ps (func, SS) and its worst hold slack +21.9 ps (func, FF), in
+  layout-4.
+* Flat timing (``make flat-timing``) times the row with the netlist and
+  parasitics of all blocks, in func and shift mode at SS and FF. It was not
+  run at TT.
+* The sign-off command on each block times the block's budgets of the
+  specification, in both modes at SS, TT and FF.
+
+Worst slack on the port paths in the flat timing of own-checks
+(``build/checks/flat/func_ss.rpt`` and ``func_ff.rpt``, func mode):
+
+=============== ============== ============== ============== ==============
+paths           setup, SS      hold, SS       setup, FF      hold, FF
+=============== ============== ============== ============== ==============
+from the ports  +4.1 ps        +88.8 ps       +201.2 ps      +31.6 ps
+to the ports    +52.6 ps       +221.6 ps      +179.4 ps      +128.5 ps
+=============== ============== ============== ============== ==============
+
+The setup path from the ports at SS runs from noc_tx_tready into the
+center's beat registers. The other worst paths start or end at south ports.
+
+Scan
+----
+
+The row has 37 chains. Shift mode holds scan_en high and runs both clocks
+at 10 ns (100 MHz). No chain mixes clocks, and the scan ports of each chain
+lie on the south edge beside the clock pin of its block. The chains below
+were traced through the routed netlists by the scan shift check of
+own-checks (``build/checks/scan/row/trace.json``). An inverting chain
+returns the complement of what was shifted in.
+
+=============== ================= ========== ================ ==========
+chains          block             clock      flops a chain    inverting
+=============== ================= ========== ================ ==========
+4i to 4i+3      u_tile_i          core_clk   3,890            no
+32              u_center          core_clk   4,468            no
+33 to 35        u_center          core_clk   4,469            yes
+36              u_center          noc_clk    2,972            no
+=============== ================= ========== ================ ==========
+
+The chains hold 145,327 flops, and the longest takes 44.69 us to load at
+100 MHz. ``make scan-shift`` shifts a pattern through each chain of the
+final netlists without cell delays, with the resets held and then released,
+and compares each chain's length and polarity with the trace. The scan
+ports are timed in shift mode against the scan budget of the specification
+(Timing budgets), and for hold only in func mode. In shift mode the
+sign-off command gives a worst setup slack of +524.4 ps (tile), +270.9 ps
+(center) and +275.1 ps (row) at SS, layout-4.
+
+The chip NoC port
+-----------------
+
+The chip NoC port is AXI4-Stream on noc_clk, 256 bits each way with two
+flit slots a beat (interface description, NoC port). Its 588 pins sit in
+the middle of the south edge (Pin orders). All NoC inputs are registered in
+the center except noc_tx_tready, which decides at once whether the egress
+beat registers load (specification, NoC bridge), so it has the least setup
+slack of the row's inputs (see Port budgets and timing).
+
+The chip NoC must keep to the ordering rule of the interface description: it
+sends no reduction flit ahead of the forward flits that the reduction waits
+on. noc_clk must not be faster than core_clk, because the count of freed
+egress entries assumes that a bank's read pointer, as the core side sees it,
+moves at most once per core_clk cycle (specification, NoC bridge).
+
+Power-virus testbench
+---------------------
+
+The row testbench (``tb/row_tb.sv``, with the reference model
+``model/row_model_pkg.sv``) runs the power virus as ``+test=virus``. The
+sixteen engine and memory-tile neighbors and the chip NoC send reduction
+flits of one group at full rate, with random payloads. Its tree joins them
+in each tile and at the center, which is the root, and the sums fork back
+to all engine and memory-tile ports. The chip NoC also sends forward flits
+of a second group that fork to the north and south ports of each tile. The
+testbench checks each delivered flit against the model, and prints the
+power window as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``.
+
+``make bench`` builds the testbench on the RTL and runs all the runs listed
+in ``designs/row.json``, the virus run among them
+(``build/bench/test=virus.log``). The built testbench runs the virus alone
+as ``build/bench/obj/bench +test=virus +period_ns=0.68``. The sign-off
+command runs it on each level's final netlist and takes the power of the
+window from that run. ``make netlist-latency`` runs the testbench on the
+final netlists in the same way for the latency and sustained runs.
+
+In the whole run at commit 48551de (own-checks,
+``build/signoff/row/bench/run.test=virus.log``) the window ran from 207 ns
+to 1,227 ns (1,500 core_clk cycles) of a run 1,695 ns long. The center
+joined at 100% of LANES/4 in the window, the engine and memory-tile outputs
+ran at 100% or more, and 34,707 flits matched the model.
+
+Open and unchecked
+------------------
+
+* The row is 1,560.384 um long, 18 times its height against a target of
+  about 14, because both blocks are larger than planned. signoff/pending
+  lists it.
+* The drop in the bumps, the package and the chip above the bump feed
+  points is not measured, and the shares leave no part of the limit for it.
+* Only static drop is computed. Dynamic drop and current density
+  (electromigration) are not checked at any level.
+* Power comes from activity without cell delays, so glitch power is left
+  out. Power and drop in scan shift are not measured.
+* The kit has no antenna rules and no LVS deck. The sign-off command traces
+  the GDS's metal and vias to the cells' pins without extracting devices,
+  and at the row it traces to the blocks' pins only. Its DRC deck ran on a
+  sample of windows (36 of 153 in the tile, 38 of 189 in the center, 283 of
+  1,413 in the row, layout-4).
+* Flat timing was not run at TT, and the row's timing models were not
+  compared with flat timing of the row.
+* scan_en is held by case analysis in both modes, so its change between
+  shift and capture is not timed at the row.
+* No test patterns were generated, and no fault coverage is measured.
+* The row was built and checked in orientation N only.
+* The neighbors' side of each port budget, and the chip clock distribution
+  to the row's clock ports and to the neighbors, are outside this design.
