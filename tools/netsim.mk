@@ -77,3 +77,66 @@ netlist-latency: netsim-cells
 	python3 checks/latency/latency.py $(LATENCY_DIR) --forward-max $(LATENCY_FORWARD_MAX) --reduce-max $(LATENCY_REDUCE_MAX)
 
 .PHONY: netsim-cells x-reset netlist-latency
+
+# virus and sustained runs on every level's final netlist, with activity
+# Each level runs as its sign-off configuration runs it, with its netlist in
+# place of its RTL and the activity of the instance that the configuration
+# names. The simulator records activity from a time to the end of the run, so
+# each workload runs twice, from the start and from the end of its window, and
+# the judge takes the difference. The windows come from the same runs on RTL.
+ACTIVITY_DIR := $(BUILD)/checks/activity
+ACTIVITY_LEVELS := tile center row
+ACTIVITY_WORKLOADS := virus sustained
+activity_instance = row_tb.$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["instance"])' designs/$(1).json)
+ACTIVITY_SCOPE_tile = $(call activity_instance,tile)
+ACTIVITY_SCOPE_center = $(call activity_instance,center)
+ACTIVITY_SCOPE_row := row_tb.dut
+ACTIVITY_SOURCES_tile = $(NETLIST_TILE) $(filter-out rtl/tile/%,$(RTL_SOURCES))
+ACTIVITY_SOURCES_center = $(NETLIST_CENTER) $(filter-out rtl/center/%,$(RTL_SOURCES))
+ACTIVITY_SOURCES_row = $(NETLIST_ROW) $(NETLIST_TILE) $(NETLIST_CENTER)
+activity_pairs = $(foreach level,$(ACTIVITY_LEVELS),--level $(level) $(1)/$(level)_virus $(1)/$(level)_sustained)
+
+activity_options = --activity $(2).saif --activity-scope $(ACTIVITY_SCOPE_$(1)) --activity-from $$(cat $(2).from)
+
+# $(call activity_run,LEVEL,WORKLOAD,EDGE)
+define activity_run
+	@python3 checks/activity/activity.py window $(ACTIVITY_DIR)/rtl_$(2).log $(3) > $(ACTIVITY_DIR)/$(1)_$(2)_$(3).from
+	$(call netsim_run,$(ACTIVITY_DIR),$(1)_$(2)_$(3),row_tb,$(ACTIVITY_SOURCES_$(1)) $(LATENCY_BENCH) +test=$(2) +period_ns=$(LATENCY_PERIOD) $(call activity_options,$(1),$(ACTIVITY_DIR)/$(1)_$(2)_$(3)))
+endef
+
+netlist-activity: netsim-cells
+	@rm -rf $(ACTIVITY_DIR)
+	@mkdir -p $(ACTIVITY_DIR)
+	$(foreach workload,$(ACTIVITY_WORKLOADS),$(call netsim_run,$(ACTIVITY_DIR),rtl_$(workload),row_tb,$(RTL_SOURCES) $(LATENCY_BENCH) +test=$(workload) +period_ns=$(LATENCY_PERIOD)))
+	$(foreach level,$(ACTIVITY_LEVELS),$(foreach workload,$(ACTIVITY_WORKLOADS),$(foreach edge,start end,$(call activity_run,$(level),$(workload),$(edge)))))
+	python3 checks/activity/activity.py compare --period $(LATENCY_PERIOD) $(call activity_pairs,$(ACTIVITY_DIR))
+
+# The judge must fail with the workloads swapped, with a file missing and with
+# a file cut short. It reads the runs of netlist-activity.
+ACTIVITY_FAULT_DIR := $(ACTIVITY_DIR)/faults
+
+netlist-activity-fault:
+	@rm -rf $(ACTIVITY_FAULT_DIR)
+	@mkdir -p $(ACTIVITY_FAULT_DIR)
+	python3 checks/activity/activity.py compare --period $(LATENCY_PERIOD) \
+		$(foreach level,$(ACTIVITY_LEVELS),--level $(level) $(ACTIVITY_DIR)/$(level)_sustained $(ACTIVITY_DIR)/$(level)_virus) \
+		> $(ACTIVITY_FAULT_DIR)/swapped.log || true
+	for level in $(ACTIVITY_LEVELS); do \
+		grep "^FAIL     activity-$$level: [0-9.]* toggles per net per cycle in the sustained window" $(ACTIVITY_FAULT_DIR)/swapped.log || exit 1; \
+	done
+	for file in $(ACTIVITY_DIR)/tile_virus_*; do ln -s $$file $(ACTIVITY_FAULT_DIR)/; done
+	rm $(ACTIVITY_FAULT_DIR)/tile_virus_end.saif
+	head -c 200000 $(ACTIVITY_DIR)/tile_virus_start.saif > $(ACTIVITY_FAULT_DIR)/cut_virus_start.saif
+	for suffix in start.log start.rc start.time start.from end.log end.rc end.time end.from end.saif; do \
+		ln -s $(ACTIVITY_DIR)/tile_virus_$$suffix $(ACTIVITY_FAULT_DIR)/cut_virus_$$suffix; \
+	done
+	python3 checks/activity/activity.py compare --period $(LATENCY_PERIOD) --level tile $(ACTIVITY_FAULT_DIR)/tile_virus $(ACTIVITY_DIR)/tile_sustained \
+		> $(ACTIVITY_FAULT_DIR)/missing.log || true
+	grep '^FAIL     netlist-virus-tile: tile_virus_end.saif is missing' $(ACTIVITY_FAULT_DIR)/missing.log
+	grep '^FAIL     activity-tile: a run or its activity is missing' $(ACTIVITY_FAULT_DIR)/missing.log
+	python3 checks/activity/activity.py compare --period $(LATENCY_PERIOD) --level tile $(ACTIVITY_FAULT_DIR)/cut_virus $(ACTIVITY_DIR)/tile_sustained \
+		> $(ACTIVITY_FAULT_DIR)/cut.log || true
+	grep '^FAIL     netlist-virus-tile: cut_virus_start.saif cannot be read' $(ACTIVITY_FAULT_DIR)/cut.log
+	@echo "the activity judge failed on each bad input"
+
+.PHONY: netlist-activity netlist-activity-fault
