@@ -81,6 +81,13 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
+# the virus with the partials of north3 held to one in four cycles must fail on its load
+bench-fault: bench
+	$(BENCH_DIR)/obj/bench +test=virus +idle_lane=3 +period_ns=$(call bench_field,["clocks"][0]["period_ns"]) \
+		+verilator+error+limit+100 > $(BENCH_DIR)/virus-idle-lane.log 2>&1 || true
+	grep -qx "BENCH FAIL" $(BENCH_DIR)/virus-idle-lane.log
+	grep "virus load: tile 3 lanes busy in" $(BENCH_DIR)/virus-idle-lane.log
+
 # protocol models
 model:
 	$(MAKE) -C model/murphi
@@ -131,11 +138,11 @@ clean-synth:
 
 FORCE:
 
-.PHONY: synth synth-tile synth-center synth-row lint bench model model-faults clean-synth FORCE
+.PHONY: synth synth-tile synth-center synth-row lint bench bench-fault model model-faults clean-synth FORCE
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
-OWN_CHECKS := scan-shift x-reset netlist-latency flat-timing slvt-share utilization equiv
+OWN_CHECKS := scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_RECORD ?=
 

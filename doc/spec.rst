@@ -996,3 +996,135 @@ A write to an entry that is not busy is accepted while a reduction of the
 group is still on its way to the block. That reduction then joins on the new
 branches and its sum is undefined, so software writes an entry only while its
 group is idle.
+
+Power virus
+-----------
+
+The power-virus run of the testbench (``+test=virus``) loads every link, fork
+and lane of the row at once, and its window gives the activity behind the
+power and IR-drop figures. Two groups are in flight together. Group 52 is an
+all-reduce rooted at the center with the NoC as its third branch. Every tile
+joins its engine port, its memory-tile port and its outer link, the center
+joins both links and the NoC, and the result goes back on every branch and to
+the NoC. Group 53 is a broadcast from the NoC. The center forks each flit to
+both links, and every tile forks it to its engine port, its memory-tile port
+and its outer link (tiles 0 and 7 have no outer link). Every engine and
+memory-tile neighbor sends a partial of group 52 whenever it holds a credit,
+and the NoC sends partials of group 52 and flits of group 53 in turn. All
+payloads are random. The load is counted over a window of W = 1500 cycles
+that opens 150 cycles after the traffic starts (FIGURE virus_start_ns and
+virus_end_ns, 207 ns and 1227 ns at 0.68 ns), and the run ends within 6,000
+cycles.
+
+Rates
+~~~~~
+
+Every block joins once for each reduction, at LANES/4 = 0.5 a cycle, which is
+the throughput of its lanes. The results return at 0.5 a cycle and share
+every link away from the center and every engine and memory-tile output with
+the broadcast, which the NoC delivers at the remaining 0.5, so these run at
+one flit a cycle. Partials are the only traffic toward the center, so the
+engine and memory-tile inputs and the links toward the center carry 0.5 flit
+a cycle.
+
+The inputs and the links toward the center cannot all run at one flit a
+cycle. Traffic toward the center ends in a join or at the NoC output. Joins
+take LANES/4 a cycle at every block, and the link from the center into the
+NoC bridge, which carries one flit a cycle, has half of it left beside the
+results. The sixteen engine and memory-tile inputs could therefore carry at
+most 0.5 flit a cycle more among them. The virus leaves that half of the NoC
+output unused.
+
+=================================== ========================== ==============
+link                                carries                    flits a cycle
+=================================== ========================== ==============
+engine and memory-tile outputs      results and broadcast      1
+engine and memory-tile inputs       partials                   LANES/4
+links away from the center          results and broadcast      1
+links toward the center             partial sums               LANES/4
+NoC input                           partials and broadcast     1
+NoC output                          results                    LANES/4
+=================================== ========================== ==============
+
+The testbench does not reach inside the row, so that it runs unchanged on the
+netlists of every level. It counts flits at the row's pins, and derives the
+links between the blocks and the lanes from those counts. A flit counted at a
+pin after it has passed an inner point may have passed that point before the
+window opened, so the count at the pin, less the most flits that can be held
+between the two points, is a lower bound for the inner point. Between a link's
+pins and the join or output behind them at most D = 8 flits are held, because
+each holds one of that link's credits. The NoC ingress holds at most 20 flits
+(its input register, a FIFO of 8 beats and the beat register, two flits a
+beat) ahead of the center's buffer. The window opens and closes on core_clk
+edges and beats are taken on noc_clk edges, so the NoC port may miss one beat
+of two flits. A join passes its four words through the LANES lanes in
+4/LANES cycles, so a lane is busy for 4/LANES cycles a join.
+
+At the end of the window the run asserts each bound below. A miss is an error
+that begins with "virus load:", and fails the run.
+
+=============================== =================================== ======================
+count over the window           derived from                        at least
+=============================== =================================== ======================
+engine, memory-tile outputs     the row's pins                      W = 1500
+engine, memory-tile inputs      the row's pins                      LANES/4 W = 750
+NoC output                      the row's pins                      750 - 2 = 748
+NoC input                       the row's pins                      1500 - 2 = 1498
+tile joins                      engine partials less D              750 - 8 = 742
+tile lanes, busy cycles         joins times 4/LANES                 1484
+center joins                    NoC partials less 20 and D          750 - 2 - 28 = 720
+center lanes, busy cycles       joins times 4/LANES                 1440
+links away from the center      forward flits at the engine output  1500 - 8 = 1492
+                                of the receiving tile, less D
+links between tiles, toward     joins of the receiving tile less D  742 - 8 = 734
+the center
+links into the center           center joins less D                 720 - 8 = 712
+=============================== =================================== ======================
+
+Every count at a pin equals its full value (1500 at the engine and
+memory-tile outputs, 750 at their inputs, 1500 at the NoC input and 750 at
+its output) in Verilator and in the four-state simulator, on RTL and on the
+final netlist of every level, so each derived count sits exactly at its
+bound.
+
+``make bench-fault`` runs the virus with ``+idle_lane=3``, in which the engine
+neighbor of tile 3 offers a partial only every fourth cycle. Tile 3 then joins
+at 0.25 a cycle and keeps its lanes busy half the time, the work of one of its
+two lanes. The whole all-reduce and the broadcast behind it fall to half rate,
+every data check still passes, and all 59 bounds fail (tile 3's lanes busy in
+at least 734 of 1500 cycles against 1484). The target passes only when the
+run fails with that message.
+
+Activity on the final netlists
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make netlist-activity`` runs the virus and the sustained run on the final
+netlist of each level as its sign-off configuration runs it: the tile's
+netlist with the rest of the row in RTL, counted in ``u_tile_3``, the
+center's netlist with the tiles in RTL, counted in ``u_center``, and the row's
+netlist with the blocks' netlists, counted over the whole row. The virus is
+counted over its window and the sustained run from its first case to the end
+of its last (40 ns to 2957 ns, 4290 cycles), drains between cases included.
+The simulator records activity from a given time to the end of a run, so each
+workload runs twice, from the start and from the end of its window, and the
+window is the difference. Every run must end in BENCH PASS, so these runs
+also show the virus and its load bounds passing on every level's netlist.
+The check fails unless the virus toggles more per net and cycle than the
+sustained run at every level, and for the row also on its own nets.
+
+========================== ========= ============== =============== ========
+nets                       count     virus window   sustained run   ratio
+========================== ========= ============== =============== ========
+tile, ``u_tile_3``         65,960    0.1660         0.0717          2.3
+center, ``u_center``       79,656    0.1493         0.0315          4.7
+row, all nets              621,293   0.1593         0.0656          2.4
+row, its own nets          13,957    0.3060         0.1405          2.2
+========================== ========= ============== =============== ========
+
+Toggles are per net and core cycle, on the hand-off netlists. The fourteen
+runs (two on RTL for the windows) took 8 min 41 s on four cores. The row's
+pair of virus runs took 50 s and 51 s and its sustained pair 85 s and 83 s,
+most of it to record activity, since the row's virus alone runs in 5.6 s, so
+the whole virus is run at every level. ``make netlist-activity-fault`` gives
+the check the two workloads swapped, a missing file and a file cut short, and
+passes only when each of them fails.

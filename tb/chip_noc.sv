@@ -50,6 +50,9 @@ module chip_noc
   always @(posedge clock) begin
     if (rx_tvalid && rx_tready && reset_n) begin
       noc_beats_in++;
+      for (int slot = 0; slot < 2; slot++)
+        if (load_counting && rx_tuser[18 * slot + 17])
+          load_in[ENDPOINT_NOC][rx_tuser[18 * slot + 16]]++;
       foreach (beat[slot])
         present(ENDPOINT_NOC, beat[slot], core_in_reset || $realtime - core_reset_time < 3.75);
       beat.delete();
@@ -93,6 +96,8 @@ module chip_noc
         noc_pairs_out++;
       for (int slot = 0; slot < 2; slot++) begin
         if (tx_tuser[18 * slot + 17]) begin
+          if (load_counting)
+            load_out[ENDPOINT_NOC][tx_tuser[18 * slot + 16]]++;
           flit = {tx_tuser[18 * slot + 16], tx_tuser[18 * slot +: 16], tx_tdata[128 * slot +: 128]};
           if (trace)
             $display("cycle %0d: noc_tx slot %0d: %s", cycle, slot, flit_text(flit));

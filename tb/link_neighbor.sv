@@ -69,6 +69,8 @@ module link_neighbor
       flit = {rx_vc, rx_head, rx_data};
       if (!core_in_reset)
         present(ENDPOINT, flit, 0);
+      if (load_counting)
+        load_in[ENDPOINT][rx_vc]++;
     end
     rx_valid <= 1'b0;
 
@@ -121,7 +123,8 @@ module link_neighbor
         for (int step = 1; step <= 2; step++) begin
           int channel;
           channel = (last_channel + step) % 2;
-          if (!sending && send_queue[2 * ENDPOINT + channel].size() > 0 && held[channel] > 0) begin
+          if (!sending && send_queue[2 * ENDPOINT + channel].size() > 0 && held[channel] > 0
+              && cycle % send_period[ENDPOINT][channel] == 0) begin
             flit = send_queue[2 * ENDPOINT + channel].pop_front();
             rx_valid <= 1'b1;
             rx_vc <= flit.vc;
@@ -139,6 +142,8 @@ module link_neighbor
     held_credits[ENDPOINT][1] = held[1];
 
     // receiver from the row
+    if (tx_valid && load_counting)
+      load_out[ENDPOINT][tx_vc]++;
     if (tx_valid && cycle > 3) begin
       flit = {tx_vc, tx_head, tx_data};
       if (in_reset) begin

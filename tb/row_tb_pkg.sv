@@ -277,6 +277,7 @@ package row_tb_pkg;
   // neighbor settings
   bit neighbor_reset[16];
   int send_percent[16];
+  int send_period[16][2];
   int accept_percent[16];
   int grant_period[16];
   int grant_phase[16];
@@ -294,6 +295,11 @@ package row_tb_pkg;
   int noc_beats_in;
   int noc_beats_out;
   int noc_pairs_out;
+
+  // flits at the row's pins while the virus load is counted, per endpoint and channel
+  bit load_counting;
+  int load_out[ENDPOINTS][2];
+  int load_in[ENDPOINTS][2];
 
   // a flit is ignored by the model while the row's core is in reset
   bit core_in_reset;
@@ -316,6 +322,8 @@ package row_tb_pkg;
     for (int endpoint = 0; endpoint < 16; endpoint++) begin
       neighbor_reset[endpoint] = 1;
       send_percent[endpoint] = 100;
+      send_period[endpoint][0] = 1;
+      send_period[endpoint][1] = 1;
       accept_percent[endpoint] = 100;
       grant_period[endpoint] = 1;
       grant_phase[endpoint] = 0;
@@ -333,6 +341,16 @@ package row_tb_pkg;
     noc_pair_percent = 100;
     noc_empty_percent = 0;
     noc_ready_percent = 100;
+    load_counting = 0;
+    load_clear();
+  endfunction
+
+  function void load_clear();
+    for (int endpoint = 0; endpoint < ENDPOINTS; endpoint++)
+      for (int channel = 0; channel < 2; channel++) begin
+        load_out[endpoint][channel] = 0;
+        load_in[endpoint][channel] = 0;
+      end
   endfunction
 
   // inputs taken by the row while the scoreboard holds, in the order they were taken

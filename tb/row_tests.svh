@@ -890,6 +890,7 @@
   endtask
 
   task automatic test_sustained();
+    longint traffic_start;
     int window;
     int lowest_link;
     int lowest_reduce;
@@ -899,6 +900,7 @@
     lowest_link = 1000;
     lowest_reduce = 1000;
     start_row();
+    traffic_start = longint'($realtime);
 
     case_begin("full-rate forwarding within each tile");
     config_write(2, REG_CREDIT_LIMIT + 2 * NORTH, DEPTH);
@@ -1002,6 +1004,7 @@
     if (rate < lowest_reduce)
       lowest_reduce = rate;
     wait_idle("center reduction", 3000);
+    $display("sustained traffic from %0d ns to %0d ns", traffic_start, longint'($realtime));
 
     $display("FIGURE reduce_rate_pct %0d", lowest_reduce);
     $display("FIGURE link_rate_pct %0d", lowest_link);
@@ -1009,14 +1012,105 @@
       bench_error($sformatf("sustained rates below full: link %0d%%, reduction %0d%%", lowest_link, lowest_reduce));
   endtask
 
+  // one rate of the virus load, a count of flits over the window or a lower bound of one
+  function automatic void load_bound(string link, string basis, int count, int least, int window);
+    string counted;
+    string source;
+    counted = "";
+    source = "";
+    if (basis != "") begin
+      counted = "at least ";
+      source = {" from ", basis};
+    end
+    $display("load %s: %s%0d flits in %0d cycles (%0.3f a cycle)%s, bound %0d", link, counted, count, window,
+             real'(count) / window, source, least);
+    if (count < least)
+      bench_error($sformatf("virus load: %s carries %0d flits in %0d cycles, fewer than %0d", link, count, window, least));
+  endfunction
+
+  // a join takes every lane for 4 / LANES cycles
+  function automatic void lane_bound(string block, string basis, int joins, int least_joins, int window);
+    $display("load %s lanes: at least %0d joins in %0d cycles (%0.3f a cycle) from %s, each lane busy in at least %0d cycles, bound %0d",
+             block, joins, window, real'(joins) / window, basis, joins * 4 / LANES, least_joins * 4 / LANES);
+    if (joins < least_joins)
+      bench_error($sformatf("virus load: %s lanes busy in %0d of %0d cycles, fewer than %0d", block,
+                            joins * 4 / LANES, window, least_joins * 4 / LANES));
+  endfunction
+
+  // The row's pins are counted directly. The links between the blocks and the lanes are inside
+  // the row, so their counts are lower bounds: a flit counted at a pin that it reaches after the
+  // link or the join may have crossed it before the window, and at most the storage between the
+  // two points holds such flits.
+  task automatic check_virus_load(int window);
+    int full;
+    int reduce;
+    int beat;
+    int bridge;
+    int inner;
+    int joins[BLOCKS];
+    int least_joins[BLOCKS];
+    string name;
+    full = window;
+    reduce = window * LANES / 4;
+
+    // the window's ends fall between noc_clk edges, so the NoC port may miss one beat
+    beat = 2;
+
+    // the ingress's input register, its FIFO of 8 beats and the beat register, two flits a beat
+    bridge = 2 * (1 + 8 + 1);
+
+    case_begin("virus load");
+    for (int tile = 0; tile < 8; tile++) begin
+      load_bound($sformatf("north%0d out", tile), "", load_out[tile][0] + load_out[tile][1], full, window);
+      load_bound($sformatf("south%0d out", tile), "", load_out[8 + tile][0] + load_out[8 + tile][1], full, window);
+      load_bound($sformatf("north%0d in", tile), "", load_in[tile][0] + load_in[tile][1], reduce, window);
+      load_bound($sformatf("south%0d in", tile), "", load_in[8 + tile][0] + load_in[8 + tile][1], reduce, window);
+    end
+    load_bound("noc out", "", load_out[ENDPOINT_NOC][0] + load_out[ENDPOINT_NOC][1], reduce - beat, window);
+    load_bound("noc in", "", load_in[ENDPOINT_NOC][0] + load_in[ENDPOINT_NOC][1], full - beat, window);
+
+    // every partial taken at a tile's engine port holds one of its D credits until its join
+    for (int tile = 0; tile < 8; tile++) begin
+      joins[tile] = load_in[tile][1] - DEPTH;
+      least_joins[tile] = reduce - DEPTH;
+      lane_bound($sformatf("tile %0d", tile), $sformatf("north%0d partials less D", tile), joins[tile], least_joins[tile], window);
+    end
+    joins[CENTER] = load_in[ENDPOINT_NOC][1] - bridge - DEPTH;
+    least_joins[CENTER] = reduce - beat - bridge - DEPTH;
+    lane_bound("center", "NoC partials less ingress and D", joins[CENTER], least_joins[CENTER], window);
+
+    // Every forward flit at a tile's engine output came over the link from its inner neighbor
+    // and held one of that link's D credits, and every join takes one partial from the outer link.
+    for (int tile = 0; tile < 8; tile++) begin
+      if (tile == 3 || tile == 4)
+        inner = CENTER;
+      else
+        inner = (tile < 4) ? tile + 1 : tile - 1;
+      name = (inner == CENTER) ? "center" : $sformatf("tile %0d", inner);
+      load_bound($sformatf("%s to tile %0d", name, tile), $sformatf("north%0d forward less D", tile),
+                 load_out[tile][0] - DEPTH, full - DEPTH, window);
+      load_bound($sformatf("tile %0d to %s", tile, name), $sformatf("%s joins less D", name),
+                 joins[inner] - DEPTH, least_joins[inner] - DEPTH, window);
+    end
+  endtask
+
   // an all-reduce at the center with the NoC as a branch, and a broadcast from the NoC
   // on every forward branch of every block
   task automatic test_virus();
     int window;
-    int lowest;
-    int rate;
+    int idle_tile;
     watchdog_cycles = 6000;
     window = 1500;
+
+    // The engine neighbor of the named tile offers a partial only every fourth cycle, half of
+    // LANES/4, so the tile's lanes stand idle half the time, the work of one of its two lanes.
+    if ($value$plusargs("idle_lane=%d", idle_tile)) begin
+      if (idle_tile < 0 || idle_tile > 7)
+        bench_error($sformatf("idle_lane=%0d names no tile", idle_tile));
+      else
+        send_period[idle_tile][1] = 4;
+      $display("the partials of north%0d are held to one in four cycles", idle_tile);
+    end
     start_row();
     configure_center_reduction(52, 1);
     for (int tile = 0; tile < 8; tile++)
@@ -1032,18 +1126,13 @@
       noc_queue.push_back(make_flit(1'b0, group_head(53, 8'(index)), random.payload()));
     end
     run_cycles(150);
-    board.clear_counts();
+    load_clear();
+    load_counting = 1;
     $display("FIGURE virus_start_ns %0d", longint'($realtime));
     run_cycles(window);
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    lowest = 1000;
-    for (int endpoint = 0; endpoint < 16; endpoint++) begin
-      rate = percent(board.delivered_at[endpoint], window, 4);
-      if (rate < lowest)
-        lowest = rate;
-    end
-    $display("center joins at %0d%% of LANES/4 in the window, engine and memory-tile outputs at %0d%% or more",
-             percent(board.reduced_at[ENDPOINT_NOC], window, LANES), lowest);
+    load_counting = 0;
+    check_virus_load(window);
     wait_idle("virus", 3000);
   endtask
 
