@@ -119,6 +119,8 @@ ci-flow: synth
 	$(MAKE) layout-row-route check-floorplan
 	python3 flow/stage_gate.py $(BUILD)/layout/tile/eco/eco.rpt \
 		$(BUILD)/layout/center/eco/eco.rpt $(BUILD)/layout/row/route/route.rpt
+	python3 flow/stage_gate.py --only overflow $(BUILD)/layout/tile/detail/detail.rpt \
+		$(BUILD)/layout/center/detail/detail.rpt
 
 ci-early-%:
 	$(SIGNOFF) run signoff/$*.toml --early $(BUILD)/layout/$*/place/layout.def --out $(BUILD)/signoff/ci-early-$*

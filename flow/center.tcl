@@ -23,6 +23,8 @@ set south_pin_pitch 0.144
 # ahead of the domain's mean arrival
 set port_clock_pins {core_clk}
 
-# the bridge and the links meet in the middle of the south half, where the
-# horizontal layers overflowed at the common density
-set place_density 0.70
+# The bridge and the links meet in the middle of the south half, where the
+# horizontal layers overflowed at the common density. At 0.70 the global route
+# before detailed routing was still 73 tracks over along the NoC pins and
+# under the gated clock trees' roots, and at 0.55 it is 10.
+set place_density 0.55

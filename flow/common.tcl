@@ -59,6 +59,16 @@ proc repair_setup_and_hold {} {
   detailed_placement
 }
 
+# global routing capacity of each signal layer
+proc adjust_routing_layers {} {
+  lassign [split $::signal_layers -] bottom top
+  set first [string range $bottom 1 end]
+  set last [string range $top 1 end]
+  for {set metal $first} {$metal <= $last} {incr metal} {
+    set_global_routing_layer_adjustment M$metal [dict get $::layer_adjustments M$metal]
+  }
+}
+
 proc save_stage {stage} {
   write_db $::results/$stage/layout.odb
   write_def $::results/$stage/layout.def

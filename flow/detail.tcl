@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/$level.tcl
 load_stage clock $timing_corners
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+adjust_routing_layers
 
 # repair on global routes
 global_route

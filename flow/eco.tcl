@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/$level.tcl
 load_stage detail $timing_corners
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+adjust_routing_layers
 foreach corner $timing_corners {
   read_spef -corner $corner $results/detail/layout.spef
 }
@@ -54,7 +54,10 @@ puts "eco: $swapped registers on missing paths to a faster threshold"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $eco_setup_margin
 set_dont_use $hold_dont_use
-repair_timing -hold -hold_margin $eco_hold_margin
+# Pads only the ends that miss the margin. Padding every end that met hold
+# narrowly put 1,008 cells into the routed center, and one of them on a NoC
+# input path with 12.7 ps of setup slack, which then failed by 17.1 ps.
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $eco_setup_margin
 unset_dont_use $hold_dont_use
 set_dont_use $dont_use
 detailed_placement

@@ -18,7 +18,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 filler_placement $filler_cells
 global_connect
 
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+adjust_routing_layers
 set congestion $results/route/congestion.rpt
 close [open $congestion w]
 global_route -congestion_report_file $congestion -verbose

@@ -86,6 +86,61 @@ proc snake {flops columns} {
   return $order
 }
 
+# the clock gate that a flop's clock comes through, or empty on the free tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Hops between flops behind different clock gates met skews of about 20 ps,
+# and hold repair put a buffer on half of them (6,300 in a tile, 11,600 in
+# the center). The flops of one gate are therefore taken together, at the
+# place of the first of them in the snake, so that a chain changes branch
+# only once a gate.
+proc group_by_gate {order} {
+  set groups [dict create]
+  set keys {}
+  set free 0
+  foreach entry $order {
+    set gate [clock_gate [lindex $entry 2]]
+    if {$gate eq ""} {
+      set gate "free [incr free]"
+    }
+    if {![dict exists $groups $gate]} {
+      lappend keys $gate
+    }
+    dict lappend groups $gate $entry
+  }
+  set result {}
+  foreach key $keys {
+    lappend result {*}[dict get $groups $key]
+  }
+  return $result
+}
+
 # output registers move to an early clock branch after the tree, and SI is
 # timed in every mode. Each chain takes them last, so that it crosses to the
 # branch once, from late to early, which is safe for hold.
@@ -113,7 +168,7 @@ foreach {clock chains} $scan_chains {
         lappend tree $entry
       }
     }
-    set order [concat [snake $tree $scan_columns] [snake $early 2]]
+    set order [concat [group_by_gate [snake $tree $scan_columns]] [snake $early 2]]
     set net [[port_net $block "scan_in\[$chain\]"] getNet]
     foreach entry $order {
       set inst [lindex $entry 2]

@@ -126,7 +126,13 @@ set port_clock_buffers $clock_buffers
 set port_band_density 0.6
 
 # routing
-set layer_adjustment 0.25
+# Capacity held back from the global router for the detailed router. Pin
+# access and the cells' own shapes crowd M2 and M3, so they keep 0.25. At 0.25
+# on every layer the blocks ran out of horizontal capacity on M4 and M6 (72 to
+# 81% used) while M5 and M7 stayed under 55%, and every gcell edge over had
+# free tracks. The horizontal layers above M2 keep 0.10 and the vertical ones
+# 0.15.
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.10 M5 0.15 M6 0.10 M7 0.15 M8 0.15 M9 0.15}
 set filler_cells {}
 foreach vt {R L SL} {
   foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

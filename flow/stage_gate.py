@@ -21,7 +21,7 @@ CHECKS = [
     ("placement", "placement_errors", lambda value: value == 0),
     ("supply", "unconnected_vdd", lambda value: value == 0),
     ("supply", "unconnected_vss", lambda value: value == 0),
-    ("overflow", "overflow", lambda value: True),
+    ("overflow", "overflow", lambda value: value == 0),
     ("unrouted", "unrouted_nets", lambda value: value == 0),
     ("drc", "drc_violations", lambda value: value == 0),
 ]
@@ -62,7 +62,7 @@ def number(text):
     return value if math.isfinite(value) else None
 
 
-def judge(path, pending, used):
+def judge(path, pending, used, only=None):
     """Return the misses of one report as (key, detail) pairs, after printing each verdict."""
     match = re.search(r"([^/]+)/([^/]+)/[^/]+\.rpt$", str(path))
     level, stage = (match.group(1), match.group(2)) if match else ("unknown", "unknown")
@@ -77,6 +77,11 @@ def judge(path, pending, used):
         stage = fields.get("stage", stage)
         required = COMMON + ROUTED.get(stage, [])
         for item, field, test in CHECKS:
+            if only is not None and item not in only:
+                continue
+            if only is not None and field not in fields:
+                results.append((item, False, f"{field} missing"))
+                continue
             if field not in required and field not in fields:
                 continue
             if field not in fields:
@@ -107,14 +112,22 @@ def judge(path, pending, used):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
+    parser.add_argument("--only", help="comma-separated items to judge, every one required")
     parser.add_argument("reports", nargs="+", type=pathlib.Path)
     arguments = parser.parse_args()
+    only = None
+    if arguments.only:
+        only = set(arguments.only.split(","))
+        unknown = only - {item for item, _, _ in CHECKS}
+        if unknown:
+            print(f"FAIL     unknown item(s): {', '.join(sorted(unknown))}")
+            return 1
 
     pending = read_pending(arguments.pending)
     used = set()
     misses = []
     for path in arguments.reports:
-        misses += judge(path, pending, used)
+        misses += judge(path, pending, used, only)
     stage_rows = [row for row in pending if re.fullmatch(r"[\w*?]+-[\w*?]+-[\w*?]+", row)]
     for row in sorted(set(stage_rows) - used):
         print(f"note: pending row {row} covers no miss of these reports")
