@@ -3,9 +3,11 @@ Runs
 
 Every layout run at SS (0.63 V, 100 C) with 5% derates and the locked
 uncertainties, on the netlist of the commit named. WNS and TNS are setup
-slack, hold is the worst hold slack at SS, overflow is the global router's
-total overflow, DRC is the detailed router's violation count, and area is
-the placed utilization of the block's core. A dash marks a figure that the
+slack, hold is the worst hold slack of SS and FF, overflow is the global
+router's total overflow (at a detailed-routing stage, that of the global
+route before it), DRC is the detailed router's violation count, and
+utilization is the share of the block's core that the stage's cells take,
+fill and decap aside. A dash marks a figure that the
 stage does not produce.
 
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
@@ -44,6 +46,21 @@ center  place    d530772 (5)    -49.9   -35.9      (2)      \-       \-    73.5%
 center  eco      d530772 (5)    +0.3    0          +2.0     \-       0     84.9%       layout-4
 row     route    d530772 (5)    +7.8    0          +72.8    0        0     \-          layout-4
 row     route    d530772 (6)    +7.8    0          +72.8    0        0     \-          own-checks
+tile    route    d530772 (7)    -13.5   -0.102     +9.1     1148     \-    79.1%       outline-1
+center  route    d530772 (7)    +1.4    0          +7.6     2631     \-    78.5%       outline-1
+tile    route    d530772 (8)    -5.1    -0.018     +9.4     268      \-    77.5%       outline-1
+center  route    d530772 (8)    +4.5    0          +9.2     3964     \-    76.7%       outline-1
+tile    eco      d530772 (9)    +8.3    0          +9.5     3        0     77.5%       outline-1
+center  eco      d530772 (9)    +6.4    0          +8.1     47       0     76.7%       outline-1
+row     route    d530772 (9)    -4.9    -0.172     +115.1   0        0     \-          outline-1
+tile    route    d530772 (10)   -3.4    -0.019     +10.1    141      \-    82.4%       outline-2
+center  route    d530772 (10)   +4.4    0          +9.1     176      \-    81.0%       outline-2
+tile    route    d530772 (11)   -3.2    -0.013     +8.3     21       \-    85.4%       outline-3
+center  route    d530772 (11)   +5.5    0          +7.5     21       \-    84.0%       outline-3
+tile    route    d530772 (12)   -4.9    -0.005     +8.6     3        \-    90.1%       outline-3
+center  route    d530772 (12)   +3.6    0          +7.7     18       \-    88.3%       outline-3
+tile    route    d530772 (13)   -13.0   -0.084     +8.5     52       \-    94.0%       outline-3
+center  route    d530772 (13)   -3.6    -0.007     +8.4     20       \-    92.3%       outline-3
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -75,6 +92,21 @@ pass, at 7 and 8 threads.
 carry recovery arcs. The tile's layout was rebuilt at the same time, from an
 unchanged flow, and its ECO DEF came out identical to that of layout-4.
 
+(7) Outline attempt 1, run A: the flow of commit 48551de with scan chains
+by clock gate, at 68% after the scan swap, stopped at global route.
+
+(8) Run B: run A with the delay cells for hold repair.
+
+(9) Run B2: run B with the ECO that pads only misses and the global
+router's layer adjustments of layout-5, through the row's routing, which
+failed on the memory-tile inputs. The delay cells were then dropped.
+
+(10) Outline attempt 2, run C: run B at 73% after the scan swap, with 0.15
+on the layers above M3.
+
+(11), (12), (13) Outline attempt 3, runs D, E and F: run B at 76%, 80% and
+84% after the scan swap, with the layer adjustments of layout-5.
+
 Records
 -------
 
@@ -93,6 +125,11 @@ ir-drop.rst                  the blocks' static drop before and after each hot-s
 layout-4.rst                 the second full pass, with every level signed off
 own-checks.rst               port budgets from generated clocks in flat timing, and the
                              equivalence budget that proves the center
+outline-1.rst                scan chains by clock gate and an ECO that pads only misses;
+                             no delay cells for hold repair
+outline-2.rst                a start of 73% is not carried: it breaks the 68% start
+outline-3.rst                the outline at 76 to 84%; about 14 times needs 88.5%
+overflow.rst                 layer adjustments by direction and the center's density
 hotspot-1-m7-pitch.rst       M7 pairs every 5.4 um, centered in the block width
 hotspot-2-port-buffers.rst   port clock branches built from the main tree's buffers
 hotspot-3-row-margins.rst    no cells in the row's margin rows next to the blocks
