@@ -443,8 +443,11 @@ Scan
 All flip-flops but the reset synchronizers and the synchronizers' first
 stages are scan flip-flops. Chains are stitched by location after the first
 global placement: four in each tile, four in the center's core domain and one
-in its NoC domain. Clock gates are ICG cells behind the ``clock_gate``
-wrapper, with the test enable on scan_en. No chain mixes clocks, and none ends
+in its NoC domain. Each chain snakes through a stripe of its block, and the
+flops behind one clock gate follow each other, so that a chain changes clock
+branch once a gate and its hops need little hold padding. The port registers
+come last, on their early branch. Clock gates are ICG cells behind the
+``clock_gate`` wrapper, with the test enable on scan_en. No chain mixes clocks, and none ends
 on a synchronizer's first stage.
 
 Floorplan
