@@ -24,6 +24,8 @@ fix level  change                                                  commit  recor
 3   row    no cells in the margin rows next to the blocks          553953b Hot-spot fix 3: margin rows of the row
 4   blocks one more M6 pair along the north edge                   bed539d Hot-spot fix 4: M6 pair along the north edge
 5   blocks M5 pairs every 2.7 um                                   bed539d Hot-spot fix 5: M5 pitch
+6   blocks clock buffers under the M5 pairs (trial, not carried)   \-      Hot-spot fix 6: clock buffers under the M5
+                                                                           pairs (trial)
 === ====== ======================================================= ======= =============================================
 
 Fixes 1 to 3 went in with one commit and fixes 4 and 5 with another, so the
@@ -56,6 +58,8 @@ P1    blocks   layout-4 flow with the north M6 pair             power, ir, slack
                                                                 clocks
 P2    blocks   P1 with M5 pairs every 2.7 um                    power, ir               Static drop of the blocks
 W     every    layouts of layout-4, row rebuilt at 48551de      whole run at 48551de    Own checks after layout-4
+L5    every    layout-5 from an empty build folder at ffe6968   whole run               Whole run of layout-5
+G     blocks   L5 with the clock buffers under the M5 pairs     power, ir               Hot-spot fix 6
 ===== ======== ================================================ ======================= ===============================
 
 In the records of the fixes, not measured means that no run measured the
@@ -83,6 +87,9 @@ fix 2, port branch buffers   553953b 0.518% / 0.635%  0.564% / 0.636%  see note 
 fix 3, row margin rows       553953b 0.518% / 0.635%  0.564% / 0.636%  1.23% / 1.35%      T3, C2, R2
 fix 4, north M6 pair         bed539d 0.493% / 0.524%  0.595% / 0.581%  not measured       P1
 fix 5, M5 pitch              bed539d 0.299% / 0.364%  0.444% / 0.396%  not measured       P2
+fix 5, whole run of layout-4 48551de 0.321% / 0.387%  0.373% / 0.399%  1.213% / 1.327%    W
+fix 5, layout-5 rebuilt      ffe6968 0.338% / 0.358%  0.399% / 0.364%  1.169% / 1.280%    L5
+trial 6, clock buffers       \-      0.312% / 0.331%  0.369% / 0.356%  not measured       G
 ============================ ======= ================ ================ ================== ===========
 
 (1) The tile's first whole run came before fix 1, and the row's first drop
@@ -98,39 +105,42 @@ above.
 Last whole run
 --------------
 
-The whole runs at commit 48551de (W), on the layouts of layout-4, with fix 5
-and the ECO and clock changes that followed it, gave SIGNOFF PASS at every
+The whole run of layout-5 (L5: make signoff from an empty build folder at
+commit ffe6968, with fix 5 and without trial 6) gave SIGNOFF PASS at every
 level. Static drop scales with current, so the drop at 1.25 times the virus
-power is the computed drop scaled by 1.25, and no run was made at that power.
-The scaled figures and the sums are computed from the reports' unrounded
-figures.
+power is the computed drop scaled by 1.25, and no run was made at that
+power. The scaled figures and the sums are computed from the reports'
+unrounded figures.
 
 ======= ===== =========== =========== ==========
 level   rail  virus power 1.25 times  share
 ======= ===== =========== =========== ==========
-tile    VDD   0.321%      0.401%      0.5%
-tile    VSS   0.387%      0.484%      0.5%
-center  VDD   0.373%      0.466%      0.5%
-center  VSS   0.399%      0.498%      0.5%
-row     VDD   1.213%      1.516%      1.9%
-row     VSS   1.327%      1.659%      1.9%
+tile    VDD   0.338%      0.423%      0.5%
+tile    VSS   0.358%      0.447%      0.5%
+center  VDD   0.399%      0.499%      0.5%
+center  VSS   0.364%      0.455%      0.5%
+row     VDD   1.169%      1.462%      1.9%
+row     VSS   1.280%      1.600%      1.9%
 ======= ===== =========== =========== ==========
 
 =============== ===== =========== =========== ===================
 levels          rail  virus power 1.25 times  limit, virus / 1.25
 =============== ===== =========== =========== ===================
-tile and row    VDD   1.534%      1.917%      2.4% / 3%
-tile and row    VSS   1.714%      2.143%      2.4% / 3%
-center and row  VDD   1.586%      1.982%      2.4% / 3%
-center and row  VSS   1.726%      2.158%      2.4% / 3%
+tile and row    VDD   1.507%      1.884%      2.4% / 3%
+tile and row    VSS   1.637%      2.047%      2.4% / 3%
+center and row  VDD   1.569%      1.961%      2.4% / 3%
+center and row  VSS   1.643%      2.054%      2.4% / 3%
 =============== ===== =========== =========== ===================
 
 The drops of the levels add. Each sum adds the worst point of a block to the
 worst point of the row, which lie at different places, so it bounds the drop
 at any point. Every sum is within 3% per rail at 1.25 times the virus power,
-and the largest, 2.158% on VSS through the center, leaves 0.84%. The same
-runs met setup and hold in both modes at SS and FF at every level. The least
-setup slack was +11.1 ps in the tile, +9.2 ps in the center and +7.6 ps in
-the row, each in func mode at SS, with at least +270.9 ps in shift mode. The
-least hold slack was +4.5 ps, +2.8 ps and +21.9 ps, each at FF and the same
-in both modes.
+and the largest, 2.054% on VSS through the center, leaves 0.95%. The same
+run met setup and hold in both modes at SS, TT and FF at every level. The
+least setup slack was +12.5 ps in the tile, +19.2 ps in the center and
++24.0 ps in the row, each in func mode at SS, and the least hold slack
++7.0 ps, +8.4 ps and +24.2 ps, each at FF. The row's worst points lie at
+mid-height between the bump rows (Whole run of layout-5), so its drop is
+set by the M8 and M9 grid between bumps, which no fix here has changed.
+The whole runs at commit 48551de (W) had given 1.714% and 1.726% for the
+same sums.

@@ -61,6 +61,15 @@ tile    route    d530772 (12)   -4.9    -0.005     +8.6     3        \-    90.1%
 center  route    d530772 (12)   +3.6    0          +7.7     18       \-    88.3%       outline-3
 tile    route    d530772 (13)   -13.0   -0.084     +8.5     52       \-    94.0%       outline-3
 center  route    d530772 (13)   -3.6    -0.007     +8.4     20       \-    92.3%       outline-3
+tile    place    d530772 (14)   -55.4   -4.358     (2)      \-       \-    72.8%       layout-5
+tile    clock    d530772 (14)   +5.6    0          +10.0    \-       \-    78.9%       layout-5
+tile    detail   d530772 (14)   +4.3    0          +9.3     1        0     80.1%       layout-5
+tile    eco      d530772 (14)   +10.3   0          +8.8     \-       0     80.1%       layout-5
+center  place    d530772 (14)   -144.6  -162.886   (2)      \-       \-    73.8%       layout-5
+center  clock    d530772 (14)   +13.5   0          +10.0    \-       \-    77.2%       layout-5
+center  detail   d530772 (14)   +6.7    0          +8.9     10       0     78.1%       layout-5
+center  eco      d530772 (14)   +6.7    0          +8.9     \-       0     78.1%       layout-5
+row     route    d530772 (14)   +24.3   0          +69.8    0        0     \-          layout-5
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -107,6 +116,10 @@ on the layers above M3.
 (11), (12), (13) Outline attempt 3, runs D, E and F: run B at 76%, 80% and
 84% after the scan swap, with the layer adjustments of layout-5.
 
+(14) The whole run of layout-5: make signoff from an empty build folder at
+commit ffe6968, at 8 threads. Utilization at detail and eco leaves out fill
+and decap.
+
 Records
 -------
 
@@ -130,6 +143,8 @@ outline-1.rst                scan chains by clock gate and an ECO that pads only
 outline-2.rst                a start of 73% is not carried: it breaks the 68% start
 outline-3.rst                the outline at 76 to 84%; about 14 times needs 88.5%
 overflow.rst                 layer adjustments by direction and the center's density
+layout-5.rst                 the whole run from an empty build folder: every level
+                             signed off, flat timing inside tile 0 open
 hotspot-1-m7-pitch.rst       M7 pairs every 5.4 um, centered in the block width
 hotspot-2-port-buffers.rst   port clock branches built from the main tree's buffers
 hotspot-3-row-margins.rst    no cells in the row's margin rows next to the blocks
