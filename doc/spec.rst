@@ -486,22 +486,23 @@ and chains 0 and 1 lie west of the NoC pins, and noc_rst_n and chains 2 to 4
 east of them. The north edge has no pins.
 
 No region holds a unit of the center. Global placement sets them from the
-pins and the data flow, at a density of 0.70 in place of 0.74, because the
+pins and the data flow, at a density of 0.55 in place of 0.74, because the
 horizontal layers overflowed where the bridge and the links meet in the
 south half. The link port registers sit in bands 2.43 um deep along the
-west and east edges, each beside its pin. The bridge takes the south third
-of the block and a strip along the east edge. Its input registers and
-ingress FIFO lie along the south edge under and west of the noc_rx pins,
-and its egress banks and noc_tx registers fill the south-east quarter. The
-NoC port registers have no band, since they stay on the noc_clk tree. Above
-the bridge, the input buffers of the three ports share the middle band. The
-reduction lanes and result slots take the north middle, the allocator the
-north-west corner beside the west link's output registers, and the group
-table and configuration registers the west end.
+west and east edges, each beside its pin. The bridge takes the south half
+of the block and runs up the east edge. Its input registers and ingress
+FIFO lie along the south edge under the noc_rx pins, and its egress banks
+and noc_tx registers fill the south-east quarter. The NoC port registers
+have no band, since they stay on the noc_clk tree. Above the bridge, the
+input buffers of the three ports form a band across the block, and they
+wrap round the reduction lanes and result slots, which take the north-west
+quarter. The group table and configuration registers take the north-east
+corner, and the allocator's registers lie along the west edge and among the
+input buffers.
 
 .. figure:: pictures/center.png
 
-   The routed center (layout-4), 200.2 um by 80.2 um: input buffers of the
+   The routed center (layout-5), 200.2 um by 80.2 um: input buffers of the
    west link in green, east link in yellow and the core's NoC port in cyan,
    the NoC bridge (FIFOs, beat registers and reset handshake) in magenta,
    allocator, crossbar and output registers in red, reduction in blue,
