@@ -11,8 +11,9 @@ specification, and the ports, protocols and reset outcomes in the
 Nipawin-NOC interface description.
 
 Figures taken from a layout change when the layout is rebuilt. They are
-kept in the tables below, and each table names the run (a record in
-``runs/``) and the report that it comes from.
+kept in the tables below, and each table names the run and the report that
+it comes from. The figures here are from layout-5, the whole run at commit
+ffe6968, whose record is Whole run of layout-5.
 
 Views
 -----
@@ -53,7 +54,7 @@ west edges carry no pins. Its height is the array's row pitch, and its
 margins and channels are given in the specification (Floorplan). The row
 routes signals on M2 to M7, and M8 and M9 carry power only.
 
-Outline and blocks, layout-4 (``build/layout/row/final.def``). All blocks
+Outline and blocks, layout-5 (``build/layout/row/final.def``). All blocks
 span y = 4.59 um to 84.78 um.
 
 =========== ============ ============ ==========================
@@ -106,7 +107,7 @@ The row's ports are on M5, and each lies at the x of the block pin that it
 serves, so the north and south ports of each tile follow the order of that
 tile's pins. The ports that reach several blocks (core_clk, noc_clk,
 core_rst_n, noc_rst_n and scan_en) enter beside the center's pins in the
-middle of the south edge. In layout-4 the NoC pins run from x = 737.724 um
+middle of the south edge. In layout-5 the NoC pins run from x = 737.724 um
 (``noc_rx_*``) to 822.540 um (``noc_tx_*``), with core_clk at 780.060 um and
 noc_clk at 780.204 um between them, core_rst_n at 736.860 um and noc_rst_n
 at 822.684 um.
@@ -130,38 +131,38 @@ noc_clk enters beside core_clk and drives the center's noc_clk pin through a
 single BUFx12f buffer in the margin.
 
 Arrival at the block clock pins, from the clock ports, with extracted wires
-and without derates. The pin figures of core_clk are from own-checks
+and without derates. The pin figures of core_clk are from layout-5
 (``build/layout/row/route/skew_ss.rpt`` and ``skew_ff.rpt``), and those of
-noc_clk from the flat timing of own-checks (``build/checks/flat/func_ss.rpt``
+noc_clk from the flat timing of layout-5 (``build/checks/flat/func_ss.rpt``
 and ``func_ff.rpt``).
 
 ========================= ==================== ====================
 figure                    SS                   FF
 ========================= ==================== ====================
-core_clk at the nine pins 294.2 to 296.5 ps    188.2 to 195.6 ps
-skew across the nine pins 2.3 ps               7.5 ps
-slew at the nine pins     18.8 to 20.0 ps      12.0 to 13.1 ps
-noc_clk at u_center       28.9 ps              16.8 ps
+core_clk at the nine pins 294.1 to 297.1 ps    188.4 to 193.8 ps
+skew across the nine pins 3.0 ps               5.4 ps
+slew at the nine pins     18.2 to 21.0 ps      11.8 to 13.9 ps
+noc_clk at u_center       30.3 ps              18.0 ps
 ========================= ==================== ====================
 
 Arrival at the registers inside the blocks, from the clock ports, in the flat
-timing of own-checks (``build/checks/flat/func_ss.rpt`` and
+timing of layout-5 (``build/checks/flat/func_ss.rpt`` and
 ``func_ff.rpt``), without derates. The tile rows give the range over the
 eight tiles.
 
 ===================== ====================== ======================
 registers             SS, min to max (mean)  FF, min to max (mean)
 ===================== ====================== ======================
-tile, core_clk        451.2 to 535.7 ps      281.1 to 331.7 ps
-                      (510.1 to 512.2 ps)    (313.3 to 315.9 ps)
-center, core_clk      448.6 to 542.3 ps      287.4 to 340.5 ps
-                      (522.8 ps)             (326.3 ps)
-center, noc_clk       204.8 to 224.0 ps      117.1 to 132.6 ps
-                      (216.0 ps)             (123.1 ps)
+tile, core_clk        450.7 to 550.2 ps      281.2 to 338.8 ps
+                      (524.0 to 526.5 ps)    (322.0 to 325.0 ps)
+center, core_clk      441.4 to 538.5 ps      285.6 to 340.2 ps
+                      (517.1 ps)             (323.8 ps)
+center, noc_clk       207.7 to 225.3 ps      116.2 to 132.3 ps
+                      (214.2 ps)             (122.7 ps)
 ===================== ====================== ======================
 
-The mean arrivals of adjacent blocks differ by at most 12.6 ps at SS and
-13.0 ps at FF in the same run, against the 20 ps that the link budgets
+The mean arrivals of adjacent blocks differ by at most 9.1 ps at SS and
+1.8 ps at FF in the same run, against the 20 ps that the link budgets
 allow.
 
 The row's port budgets count from the clock pin of the block that the port
@@ -180,8 +181,8 @@ repeaters only (core_rst_n all nine blocks, noc_rst_n the center), and each
 block synchronizes it. The row's constraints bound each path to 680 ps from
 its port with no hold check, and the blocks' timing models carry the reset
 synchronizers' recovery checks at those pins. In the flat timing of
-own-checks, core_rst_n reaches the synchronizer of u_tile_7, the farthest,
-with 64.8 ps to spare at SS in shift mode
+layout-5, core_rst_n reaches the synchronizer of u_tile_7, the farthest,
+with 84.3 ps to spare at SS in shift mode
 (``build/checks/flat/shift_ss.rpt``).
 
 The chip must keep to these rules:
@@ -232,9 +233,9 @@ blocks          M7 strap pairs every 5.4 um, joined to the row's M8 through
 =============== ===============================================================
 
 The row's supply pins are its M9 straps, which the chip's bumps land on:
-94 VDD and 93 VSS straps in the abstract of own-checks. The blocks' supply
+94 VDD and 93 VSS straps in the abstract of layout-5. The blocks' supply
 pins are their M7 straps (31 VDD and 30 VSS shapes in the tile, 37 and 37
-in the center, layout-4). The abstracts give no other supply pin.
+in the center, layout-5). The abstracts give no other supply pin.
 
 Each level's share of the static drop at the power-virus power is a locked
 limit of its sign-off configuration. The shares add up to 2.4% of the
@@ -243,20 +244,21 @@ of the limit is left for the bumps, the package or the chip above the bump
 feed points. Sign-off feeds each block at its M7 pins and the row at nine
 points of each bump (558 points a net) as ideal sources.
 
-Static drop at the virus power, layout-4 (``build/signoff/LEVEL/report.json``
-of the whole run at commit 48551de). The figures are percent of the 0.70 V
-supply of the typical corner, at which sign-off computes power.
+Static drop at the virus power, layout-5 (``build/signoff/LEVEL/report.json``).
+The figures are percent of the 0.70 V supply of the typical corner, at which
+sign-off computes power.
 
 ======== ====== ============ ================= =================
 level    share  power        VDD               VSS
 ======== ====== ============ ================= =================
-tile     0.5%   40.05 mW     0.321% (2.24 mV)  0.387% (2.71 mV)
-center   0.5%   43.80 mW     0.373% (2.61 mV)  0.399% (2.79 mV)
-row      1.9%   369.87 mW    1.213% (8.49 mV)  1.327% (9.29 mV)
+tile     0.5%   38.61 mW     0.338% (2.37 mV)  0.358% (2.50 mV)
+center   0.5%   43.21 mW     0.399% (2.79 mV)  0.364% (2.55 mV)
+row      1.9%   357.75 mW    1.169% (8.18 mV)  1.280% (8.96 mV)
 ======== ====== ============ ================= =================
 
-The worst rails of a block and of the row add up to 1.71% (tile) and 1.73%
-(center), against 2.4%. The row's power counts each block with the power of
+Rail by rail, the drops of a block and of the row add up to at most 1.64%
+(tile and row, VSS) and 1.64% (center and row, VSS), against 2.4%, and to
+2.05% at 1.25 times the virus power, against 3%. The row's power counts each block with the power of
 its own run.
 
 Port budgets and timing
@@ -284,26 +286,28 @@ Three runs time the ports:
 * The sign-off command on the row (``signoff/row.toml``) times it in func
   and shift mode at SS, TT and FF, with the row's extracted parasitics and
   the blocks' timing models of each corner. Its worst setup slack is
-  +7.6 ps (func, SS) and its worst hold slack +21.9 ps (func, FF), in
-  layout-4.
+  +24.0 ps (func, SS) and its worst hold slack +24.2 ps (func, FF), in
+  layout-5.
 * Flat timing (``make flat-timing``) times the row with the netlist and
   parasitics of all blocks, in func and shift mode at SS and FF. It was not
   run at TT.
 * The sign-off command on each block times the block's budgets of the
   specification, in both modes at SS, TT and FF.
 
-Worst slack on the port paths in the flat timing of own-checks
+Worst slack on the port paths in the flat timing of layout-5
 (``build/checks/flat/func_ss.rpt`` and ``func_ff.rpt``, func mode):
 
 =============== ============== ============== ============== ==============
 paths           setup, SS      hold, SS       setup, FF      hold, FF
 =============== ============== ============== ============== ==============
-from the ports  +4.1 ps        +88.8 ps       +201.2 ps      +31.6 ps
-to the ports    +52.6 ps       +221.6 ps      +179.4 ps      +128.5 ps
+from the ports  +8.6 ps        +76.0 ps       +210.5 ps      +34.8 ps
+to the ports    +51.3 ps       +225.5 ps      +177.6 ps      +131.8 ps
 =============== ============== ============== ============== ==============
 
-The setup path from the ports at SS runs from noc_tx_tready into the
-center's beat registers. The other worst paths start or end at south ports.
+At SS the worst setup path from the ports runs from noc_tx_tready into the
+center's egress beat registers, and the worst hold path from noc_rx_tdata
+into the center's ingress input registers. The other worst paths start or
+end at south ports.
 
 Scan
 ----
@@ -312,7 +316,7 @@ The row has 37 chains. Shift mode holds scan_en high and runs both clocks
 at 10 ns (100 MHz). No chain mixes clocks, and the scan ports of each chain
 lie on the south edge beside the clock pin of its block. The chains below
 were traced through the routed netlists by the scan shift check of
-own-checks (``build/checks/scan/row/trace.json``). An inverting chain
+layout-5 (``build/checks/scan/row/trace.json``). An inverting chain
 returns the complement of what was shifted in.
 
 =============== ================= ========== ================ ==========
@@ -330,8 +334,8 @@ final netlists without cell delays, with the resets held and then released,
 and compares each chain's length and polarity with the trace. The scan
 ports are timed in shift mode against the scan budget of the specification
 (Timing budgets), and for hold only in func mode. In shift mode the
-sign-off command gives a worst setup slack of +524.4 ps (tile), +270.9 ps
-(center) and +275.1 ps (row) at SS, layout-4.
+sign-off command gives a worst setup slack of +589.2 ps (tile), +235.1 ps
+(center) and +317.0 ps (row) at SS, layout-5.
 
 The chip NoC port
 -----------------
@@ -359,8 +363,10 @@ flits of one group at full rate, with random payloads. Its tree joins them
 in each tile and at the center, which is the root, and the sums fork back
 to all engine and memory-tile ports. The chip NoC also sends forward flits
 of a second group that fork to the north and south ports of each tile. The
-testbench checks each delivered flit against the model, and prints the
-power window as ``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``.
+testbench checks each delivered flit against the model, counts the flits at
+the row's ports over the power window against the load bounds of the
+specification (Power virus), and prints the window as
+``FIGURE virus_start_ns`` and ``FIGURE virus_end_ns``.
 
 ``make bench`` builds the testbench on the RTL and runs all the runs listed
 in ``designs/row.json``, the virus run among them
@@ -370,18 +376,36 @@ command runs it on each level's final netlist and takes the power of the
 window from that run. ``make netlist-latency`` runs the testbench on the
 final netlists in the same way for the latency and sustained runs.
 
-In the whole run at commit 48551de (own-checks,
-``build/signoff/row/bench/run.test=virus.log``) the window ran from 207 ns
-to 1,227 ns (1,500 core_clk cycles) of a run 1,695 ns long. The center
-joined at 100% of LANES/4 in the window, the engine and memory-tile outputs
-ran at 100% or more, and 34,707 flits matched the model.
+In layout-5 (``build/signoff/row/bench/run.test=virus.log``) the window
+ran from 207 ns to 1,227 ns (1,500 core_clk cycles) of a run 1,695 ns long.
+Each engine and memory-tile output carried 1,500 flits in the window. The
+lanes of each tile were busy in at least 1,484 of those cycles and those of
+the center in at least 1,444, every load met its bound, and 34,707 flits
+matched the model.
 
 Open and unchecked
 ------------------
 
-* The row is 1,560.384 um long, 18 times its height against a target of
-  about 14, because both blocks are larger than planned. signoff/pending
-  lists it.
+* The row is 1,560.384 um long, 18.1 times its height against a target of
+  about 14. At the required start utilization of 68% the block widths
+  follow from the frozen RTL's 43,199 (tile) and 48,465 (center)
+  synthesized cells, against the planned 38,000 and 30,000. Three attempts
+  are recorded (Outline attempt 1: fewer inserted cells, Outline attempt 2:
+  a start utilization raised by what was freed, Outline attempt 3: the
+  highest start utilization that routes). The first freed space in the
+  blocks but cannot shorten the row, and is carried into layout-5. The
+  other two shorten the row only by starting above 68%, at best to
+  1,273.5 um (14.7 times) at 84%, and were taken no further than global
+  route. signoff/pending lists the outline.
+* Flat timing of the row at func SS reads -2.4 ps (TNS -5.0 ps) inside
+  u_tile_0, on a path from the group table to the reduction's word queue
+  that ends in three hold buffers. The tile alone signs off at +12.5 ps,
+  and tiles 1 to 6 read +10.3 ps in the same flat run. signoff/pending
+  lists the miss (Whole run of layout-5).
+* The global routes that go into detailed routing are 1 track over
+  capacity in the tile and 10 in the center (Global routes without
+  overflow). Both blocks then route with no violation, and signoff/pending
+  lists both.
 * The drop in the bumps, the package and the chip above the bump feed
   points is not measured, and the shares leave no part of the limit for it.
 * Only static drop is computed. Dynamic drop and current density
@@ -392,7 +416,7 @@ Open and unchecked
   the GDS's metal and vias to the cells' pins without extracting devices,
   and at the row it traces to the blocks' pins only. Its DRC deck ran on a
   sample of windows (36 of 153 in the tile, 38 of 189 in the center, 283 of
-  1,413 in the row, layout-4).
+  1,413 in the row, layout-5).
 * Flat timing was not run at TT, and the row's timing models were not
   compared with flat timing of the row.
 * scan_en is held by case analysis in both modes, so its change between
