@@ -90,9 +90,27 @@ word queue and ends in three hold buffers:
    slack (VIOLATED)                                              -2.41
 
 The path is tight both ways, since its launch branch is 82 ps later than
-its capture branch, so hold repair padded it and setup has little left. Why
-the two end tiles read worse than the others in the row was not traced in
-this run. The miss stays in signoff/pending and is the next work.
+its capture branch, so hold repair padded it and setup has little left. The
+tile's own run times the same path at +14.9 ps. Stage by stage the two
+flat runs agree within 1 ps, except the two AND4x2 cells after the table
+read, which take 44.8 and 52.3 ps in the row against 38.6 and 44.7 ps in the
+tile alone. Those cells sit in the logic that the strap col_id feeds, which
+the row ties to a different value at each tile, and the two end tiles read
+worst. The cause was not traced further.
+
+A trial after the run rebuilt the tile from its placement with a setup
+margin of 20 ps in place of 5 ps for repair, and the views and the row on
+it. The tile's flow then ended its ECO at +9.0 ps setup and +9.1 ps hold, and
+flat timing read +0.2 ps at func SS (worst inside u_tile_7) and passed in
+every mode and corner. That trial had no whole run, so it is not carried
+yet: the miss stays in signoff/pending and the margin is the next work.
+
+CI
+--
+
+``.ci/run`` passed in a fresh clone of commit fbdedd2 (the flow of ffe6968
+and the records of this run) with an empty HOME and an empty build folder,
+in 1,830 s at 4 threads.
 
 Layout figures
 --------------
