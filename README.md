@@ -45,7 +45,8 @@ specification:
 
 The RTL is frozen at commit d530772. Figures below come from the whole run
 of layout-5 at ffe6968 unless a row says otherwise, and
-[runs/index.rst](runs/index.rst) lists every run. Release 1.0 is not
+[runs/index.rst](runs/index.rst) lists every run. `.ci/run` passed in a
+fresh clone of fbdedd2 with an empty HOME in 1,830 s. Release 1.0 is not
 declared.
 
 | target | limit | measured | run | commit |
