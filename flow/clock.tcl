@@ -7,6 +7,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 source $::env(FLOW_DIR)/port_clock.tcl
+source $::env(FLOW_DIR)/clock_placement.tcl
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement

@@ -33,7 +33,7 @@ $(LAYOUT)/$(1)/place/layout.odb: $(LAYOUT)/$(1)/grid/layout.odb $(PLACE_SCRIPTS)
 	$$(call run_stage,$(1),place,place,$$(call layout_env,$(1),$(2),$(3),$(4)))
 	@head -n 6 $(LAYOUT)/$(1)/place/place.rpt
 
-$(LAYOUT)/$(1)/clock/layout.odb: $(LAYOUT)/$(1)/place/layout.odb $(BLOCK_SCRIPTS) flow/clock.tcl flow/port_clock.tcl flow/port_registers.tcl flow/$(1).tcl
+$(LAYOUT)/$(1)/clock/layout.odb: $(LAYOUT)/$(1)/place/layout.odb $(BLOCK_SCRIPTS) flow/clock.tcl flow/clock_placement.tcl flow/port_clock.tcl flow/port_registers.tcl flow/$(1).tcl
 	$$(call run_stage,$(1),clock,clock,$$(call layout_env,$(1),$(2),$(3),$(4)))
 	@head -n 6 $(LAYOUT)/$(1)/clock/clock.rpt
 

@@ -53,9 +53,9 @@ foreach strap [list $m8_south_pair $m8_north_pair] {
     -offset [dict get $strap offset] -pitch $row_top
 }
 
-# M9 under each bump column, three straps of its net
+# M9 under each bump column, straps of its net
 foreach net {VDD VSS} first [list $bump_first_column [expr {$bump_first_column + $bump_pitch}]] {
-  foreach feed $bump_feed_offsets {
+  foreach feed $m9_strap_offsets {
     add_pdn_stripe -grid row -layer M9 -nets $net -width $m9_strap_width \
       -pitch [expr {2 * $bump_pitch}] -offset [expr {$first + $feed}]
   }

@@ -84,7 +84,12 @@ set m7_margin_strap {width 0.544 spacing 0.352 pitch 10.8 offset 3.0}
 set m8_strap {width 1.6 spacing 1.0 pitch 10.8 offset 8.0}
 set m8_south_margin_strap {width 1.0 spacing 0.5}
 set m8_north_margin_strap {width 0.5 spacing 0.3}
-set m9_strap_width 1.6
+# M9 under each bump column, and one more strap halfway to the next column
+# of the other net. With three straps of 1.6 um the blocks' current climbed
+# from mid-height to the bump rows in M9, most of the row's drop. The grid
+# generator drops a strap within about 5 um of another of its net.
+set m9_strap_width 2.0
+set m9_strap_offsets {-6.0 0.0 6.0 12.5}
 set m8_m9_cut_pitch 0.114
 
 # pins
@@ -106,6 +111,12 @@ set eco_area_per_period 30
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
+# a clock gate's buffer with this many registers or more is split in two,
+# and the large clock buffers are moved under the M5 pairs
+# (flow/clock_placement.tcl)
+set split_leaf_buffer BUFx8_ASAP7_75t_L
+set split_leaf_min_loads 24
+set clock_grid_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
 # hold repair
 # Hold repair pads with LVT cells alone. Padding sized at FF in RVT is about

@@ -16,6 +16,8 @@ set south_pins {
 set north_pins {north_rx_* north_tx_*}
 set south_pin_pitch 0
 
-# the tile's adders came out of routing up to 2.2 ps short of the repair's
-# estimate, so repair keeps a margin here
-set setup_margin 5.0
+# The tile's adders came out of routing up to 2.2 ps short of the repair's
+# estimate, and in the row the tiles at the ends read up to 14.9 ps worse
+# inside than the tile alone (two AND4x2 cells fed by the tied column
+# number, in the whole run of layout-5), so repair keeps a margin here.
+set setup_margin 20.0
