@@ -105,7 +105,7 @@ foreach tie $tie_ports {
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin [expr {[info exists place_setup_margin] ? $place_setup_margin : $setup_margin}]
 detailed_placement
 
 estimate_parasitics -placement

@@ -19,5 +19,8 @@ set south_pin_pitch 0
 # The tile's adders came out of routing up to 2.2 ps short of the repair's
 # estimate, and in the row the tiles at the ends read up to 14.9 ps worse
 # inside than the tile alone (two AND4x2 cells fed by the tied column
-# number, in the whole run of layout-5), so repair keeps a margin here.
+# number, in the whole run of layout-5), so repair keeps a margin from the
+# clock tree on. At placement the same margin upsized the tile to 81.4% and
+# left the crossbar 9.9 ps short after the ECO.
+set place_setup_margin 5.0
 set setup_margin 20.0
