@@ -69,6 +69,57 @@ foreach bterm [$block getBTerms] {
 }
 puts "$buffered port buffers placed beside their pins"
 
+# The shared ports' buffers sit among the NoC port buffers at the center's
+# pins, and legalization could push them past the port buffer reach (7.3 um
+# for core_rst_n in one run). Each is put on the nearest free site and
+# fixed there.
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set held {}
+foreach name $shared_ports {
+  foreach iterm [[[$block findBTerm $name] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne $port_buffer} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set row ""
+    foreach candidate [$block getRows] {
+      set box [$candidate getBBox]
+      if {([$box yMin] >= $south_top - $row_step && [$box yMin] < $south_top) ||
+          ([$box yMin] >= $north_bottom && [$box yMin] < $north_bottom + $row_step)} {
+        continue
+      }
+      if {$row eq "" || abs([$box yMin] - $y) < abs([[$row getBBox] yMin] - $y)} {
+        set row $candidate
+      }
+    }
+    set box [$row getBBox]
+    set origin [lindex [$row getOrigin] 0]
+    set x [expr {$origin + round(double($x - $origin) / $site_width) * $site_width}]
+    set width [[$inst getMaster] getWidth]
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach other [$block getInsts] {
+        if {[$other getId] == [$inst getId] || (![$other isFixed] && [lsearch -exact $held [$other getId]] < 0)} {
+          continue
+        }
+        set other_box [$other getBBox]
+        if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin] &&
+            [$other_box xMin] < $x + $width && [$other_box xMax] > $x} {
+          set x [expr {$origin + int(ceil(double([$other_box xMax] - $origin) / $site_width)) * $site_width}]
+          set moved 1
+        }
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    lappend held [$inst getId]
+  }
+}
+
 # end link ties
 foreach tie $tie_ports {
   repair_tie_fanout $tie -separation 0.5
