@@ -86,7 +86,12 @@
       "+test=reset",
       "+test=reset +seed=4",
       "+test=reset_min",
-      "+test=noc"
+      "+test=noc",
+      "+test=counters",
+      "+test=egress",
+      "+test=arbitration",
+      "+test=arbitration_links",
+      "+test=arbitration_reset"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_center"

@@ -167,6 +167,11 @@ module row_tb;
       "reset": test_reset();
       "reset_min": test_reset_min();
       "noc": test_noc();
+      "counters": test_counters();
+      "egress": test_egress();
+      "arbitration": test_arbitration();
+      "arbitration_links": test_arbitration_links();
+      "arbitration_reset": test_arbitration_reset();
       default: bench_error($sformatf("no run named %s", test));
     endcase
 

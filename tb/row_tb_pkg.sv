@@ -53,6 +53,8 @@ package row_tb_pkg;
 
     function new();
       pending = new[ENDPOINTS];
+      log_cycle = new[ENDPOINTS];
+      log_source = new[ENDPOINTS];
       matched = 0;
       lost = 0;
       discarded = 0;
@@ -71,6 +73,11 @@ package row_tb_pkg;
     int reduced_at[ENDPOINTS];
     longint forward_latency;
     longint reduce_latency;
+
+    // arrival order per output, kept while logging
+    bit logging;
+    longint log_cycle[][$];
+    int log_source[][$];
 
     // flits seen while holding are judged once the test has given the model its inputs
     bit holding;
@@ -154,6 +161,10 @@ package row_tb_pkg;
       end
       pending[endpoint].delete(index);
       matched++;
+      if (logging) begin
+        log_cycle[endpoint].push_back(cycle);
+        log_source[endpoint].push_back(packet.source);
+      end
       delivered_at[endpoint]++;
       delivered_on[endpoint][flit.vc]++;
       if (packet.source < 2 * ENDPOINTS)

@@ -1487,3 +1487,597 @@
       queue_flit(3, make_flit(1'b1, group_head(60, 8'(index)), random.payload()));
     wait_idle("operands last");
   endtask
+
+  // errors of five kinds at a block's engine port, counted there
+  function automatic void error_traffic(int tile, int rounds);
+    for (int index = 0; index < rounds; index++) begin
+      queue_flit(tile, make_flit(1'b0, mask_head(8'h00, 0, 0, 0, 3'(index)), random.payload()));
+      queue_flit(tile, make_flit(1'b1, mask_head(8'(1 << tile), 0, 1, 0, 3'(index)), random.payload()));
+      queue_flit(tile, make_flit(1'b1, group_head(50, 8'(index)), random.payload()));
+      queue_flit(tile, make_flit(1'b0, config_head(tile, 0, REG_GROUP + 51), random.payload()));
+      config_write(tile, 'h100, 1);
+    end
+  endfunction
+
+  task automatic test_counters();
+    int probe_tiles[4] = '{0, 3, 6, 7};
+    watchdog_cycles = 12000;
+    start_row();
+
+    case_begin("each error counter cleared alone at tiles 0, 3, 6 and 7");
+    foreach (probe_tiles[index])
+      set_entry(probe_tiles[index], 50, 4'b0000, 4'b0001, SOUTH, 1'b0);
+    config_fence("error tables");
+    for (int counter = 0; counter < ERRORS; counter++) begin
+      foreach (probe_tiles[index])
+        error_traffic(probe_tiles[index], 2 + counter);
+      wait_idle("error traffic");
+      foreach (probe_tiles[index])
+        config_write(probe_tiles[index], REG_ERROR + counter, 0);
+      config_fence("counter clear");
+      check_counters($sformatf("counter %0d cleared alone", counter));
+    end
+  endtask
+
+  // the egress must pair two queued flits, whichever bank holds the older one
+  task automatic test_egress();
+    int beats;
+    int pairs;
+    int rate;
+    watchdog_cycles = 20000;
+    start_row();
+
+    case_begin("queued flits leave the egress in pairs after one to four lone flits");
+    for (int lone = 1; lone <= 4; lone++) begin
+      noc_ready_percent = 100;
+      for (int index = 0; index < lone; index++) begin
+        queue_flit(3, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+        wait_idle("lone flit");
+      end
+      noc_ready_percent = 0;
+      queue_flit(3, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(lone)), random.payload()));
+      run_cycles(40);
+      for (int index = 0; index < 8; index++)
+        queue_flit(4, make_flit(1'b0, mask_head(8'h00, 0, 0, 1, 3'(index)), random.payload()));
+      run_cycles(60);
+      beats = noc_beats_out;
+      pairs = noc_pairs_out;
+      noc_ready_percent = 100;
+      wait_idle("queued flits");
+      if (noc_beats_out - beats != 5 || noc_pairs_out - pairs != 4)
+        bench_error($sformatf("cycle %0d: one lone flit and eight queued ones left in %0d beats, %0d of them pairs, not in 5 beats with 4 pairs",
+                              cycle, noc_beats_out - beats, noc_pairs_out - pairs));
+    end
+
+    case_begin("long reduction-channel stream into the NoC under backpressure");
+    set_entry(3, 52, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(CENTER, 52, 4'b0000, 4'b0000, NOC, 1'b0);
+    config_fence("stream tables");
+    noc_ready_percent = 30;
+    for (int index = 0; index < 4000; index++)
+      queue_flit(3, make_flit(1'b1, group_head(52, 8'(index)), random.payload()));
+    wait_idle("reduction stream", 14000);
+    noc_ready_percent = 100;
+
+    // credits lost or kept too long by the egress would show as a slower stream
+    case_begin("full-rate reduction-channel stream into the NoC after the long stream");
+    for (int index = 0; index < 400; index++)
+      queue_flit(3, make_flit(1'b1, group_head(52, 8'(index)), random.payload()));
+    run_cycles(80);
+    board.clear_counts();
+    run_cycles(200);
+    rate = percent(board.delivered_at[ENDPOINT_NOC], 200, 4);
+    $display("noc_tx at %0d%% of a flit per core cycle on the reduction channel", rate);
+    if (rate < 99)
+      bench_error($sformatf("cycle %0d: one reduction-channel stream into the NoC runs at %0d%% of a flit per cycle, not at full rate",
+                            cycle, rate));
+    wait_idle("full-rate reduction stream");
+  endtask
+
+  // allocator state of one block, for requesters that all ask for the same output
+  typedef struct {
+    int pointer;
+    bit held;
+    int holder;
+    int order;
+    int age;
+    int holdoff;
+    int lost;
+  } allocator_state_t;
+
+  // one cycle of the allocator with every credit available, as the specification gives it
+  function automatic int allocator_step(inout allocator_state_t state, input int requesters, input int active,
+                                        input int channel[9]);
+    int eligible;
+    int granted;
+    int stalled;
+    int first;
+    int r;
+    bit released;
+    eligible = 0;
+    for (r = 0; r < requesters; r++)
+      if (active[r] && !(state.held && r != state.holder && channel[r] == channel[state.holder]))
+        eligible |= 1 << r;
+    granted = -1;
+    for (int position = 0; position < requesters && granted < 0; position++) begin
+      r = (state.pointer + position) % requesters;
+      if (eligible[r])
+        granted = r;
+    end
+
+    stalled = active & state.lost;
+    first = -1;
+    for (int position = 0; position < requesters && first < 0; position++) begin
+      r = (state.order + position) % requesters;
+      if (stalled[r])
+        first = r;
+    end
+
+    released = state.held && (state.holder == granted || !active[state.holder]);
+    if (state.held && !released) begin
+      if (state.age == 15) begin
+        state.held = 0;
+        state.holdoff = 15;
+      end
+      state.age = (state.age + 1) % 16;
+    end else if (state.holdoff > 0) begin
+      state.holdoff--;
+    end else begin
+      state.held = 0;
+      state.age = 0;
+      if (first >= 0) begin
+        state.held = 1;
+        state.holder = first;
+        state.order = (first + 1) % requesters;
+      end
+    end
+
+    if (granted >= 0)
+      state.pointer = (granted + 1) % requesters;
+    state.lost = active & ~((granted >= 0) ? (1 << granted) : 0);
+    return granted;
+  endfunction
+
+  function automatic longint allocator_key(allocator_state_t state);
+    return {8'(state.pointer), 1'(state.held), 8'(state.holder), 8'(state.order), 5'(state.age), 5'(state.holdoff),
+            16'(state.lost)};
+  endfunction
+
+  // with every credit available and the inputs backlogged, the output takes a flit in every cycle
+  function automatic bit check_no_idle(string label, int sink, int last_index);
+    for (int index = 1; index <= last_index && index < board.log_cycle[sink].size(); index++)
+      if (board.log_cycle[sink][index] != board.log_cycle[sink][index - 1] + 1) begin
+        bench_error($sformatf("%s: %s idle for %0d cycles from cycle %0d while its inputs wait", label,
+                              scoreboard::endpoint_name(sink),
+                              board.log_cycle[sink][index] - board.log_cycle[sink][index - 1] - 1,
+                              board.log_cycle[sink][index - 1] + 1));
+        return 0;
+      end
+    return 1;
+  endfunction
+
+  // The grants seen at one output must follow from some start state of the allocator. Every start
+  // state is tried, and those that predict another grant are dropped cycle by cycle.
+  function automatic void check_grant_order(string label, int sink, int requesters, int requester_of[], int channel[9],
+                                            int first_index, int last_index, int start_pointer = -1);
+    allocator_state_t states[$];
+    allocator_state_t next_states[$];
+    allocator_state_t state;
+    bit seen[longint];
+    int active;
+    int observed;
+    int previous;
+    int granted;
+    int index;
+    int predicted;
+    longint first_cycle;
+    longint last_cycle;
+
+    active = 0;
+    for (int source = 0; source < requester_of.size(); source++)
+      if (requester_of[source] >= 0)
+        active |= 1 << requester_of[source];
+    if (last_index >= board.log_cycle[sink].size() || first_index < 0) begin
+      bench_error($sformatf("%s: only %0d flits seen at %s", label, board.log_cycle[sink].size(),
+                            scoreboard::endpoint_name(sink)));
+      return;
+    end
+    if (!check_no_idle(label, sink, last_index))
+      return;
+
+    previous = -1;
+    if (first_index > 0 && board.log_cycle[sink][first_index - 1] == board.log_cycle[sink][first_index] - 1)
+      previous = requester_of[board.log_source[sink][first_index - 1]];
+
+    for (int pointer = 0; pointer < requesters; pointer++) begin
+      if (start_pointer >= 0 && pointer != start_pointer)
+        continue;
+      for (int order = 0; order < requesters; order++)
+        for (int age = 0; age < 16; age++) begin
+          state.pointer = pointer;
+          state.order = order;
+          state.lost = active & ~((previous >= 0) ? (1 << previous) : 0);
+          state.held = 0;
+          state.holder = 0;
+          state.age = 0;
+          state.holdoff = age;
+          states.push_back(state);
+          for (int holder = 0; holder < requesters; holder++)
+            if (active[holder]) begin
+              state.held = 1;
+              state.holder = holder;
+              state.age = age;
+              state.holdoff = 0;
+              states.push_back(state);
+            end
+        end
+    end
+
+    first_cycle = board.log_cycle[sink][first_index];
+    last_cycle = board.log_cycle[sink][last_index];
+    index = first_index;
+    for (longint at = first_cycle; at <= last_cycle; at++) begin
+      observed = -1;
+      if (board.log_cycle[sink][index] == at) begin
+        observed = requester_of[board.log_source[sink][index]];
+        index++;
+      end
+      next_states.delete();
+      seen.delete();
+      predicted = -2;
+      foreach (states[entry]) begin
+        state = states[entry];
+        granted = allocator_step(state, requesters, active, channel);
+        if (predicted == -2)
+          predicted = granted;
+        if (granted == observed && !seen.exists(allocator_key(state))) begin
+          seen[allocator_key(state)] = 1;
+          next_states.push_back(state);
+        end
+      end
+      if (next_states.size() == 0) begin
+        bench_error($sformatf("%s: cycle %0d at %s, requester %0d granted where the allocator rules give %0d (%0d flits checked)",
+                              label, at, scoreboard::endpoint_name(sink), observed, predicted, index - first_index));
+        return;
+      end
+      states = next_states;
+    end
+    $display("%s: %0d grants at %s follow the allocator rules, %0d start states left", label,
+             last_index - first_index + 1, scoreboard::endpoint_name(sink), states.size());
+  endfunction
+
+  // one stream toward the output under test
+  typedef struct {
+    int endpoint;
+    bit vc;
+    int requester;
+  } arbitration_source_t;
+
+  // the bits of subset select, in order, the forward and reduction streams from the first input, the
+  // second input and the third input of the tile that can reach the sink port
+  typedef arbitration_source_t arbitration_sources_t[$];
+
+  function automatic arbitration_sources_t tile_sources(int tile, int sink_port, int subset);
+    arbitration_source_t source;
+    arbitration_source_t sources[$];
+    int inputs[3];
+    case (sink_port)
+      NORTH: inputs = '{SOUTH, WEST, EAST};
+      SOUTH: inputs = '{NORTH, WEST, EAST};
+      EAST: inputs = '{NORTH, SOUTH, WEST};
+      default: inputs = '{NORTH, SOUTH, EAST};
+    endcase
+    if ((sink_port == WEST && tile == 0) || (sink_port == EAST && tile == 7))
+      return sources;
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      if (!subset[bit_index])
+        continue;
+      if ((inputs[bit_index / 2] == WEST && tile == 0) || (inputs[bit_index / 2] == EAST && tile == 7))
+        continue;
+      source.vc = bit_index % 2;
+      case (inputs[bit_index / 2])
+        NORTH: source.endpoint = tile;
+        SOUTH: source.endpoint = 8 + tile;
+        WEST: source.endpoint = source.vc ? 8 + tile - 1 : tile - 1;
+        default: source.endpoint = source.vc ? 8 + tile + 1 : tile + 1;
+      endcase
+      source.requester = 2 * inputs[bit_index / 2] + source.vc;
+      sources.push_back(source);
+    end
+    return sources;
+  endfunction
+
+  // where the flits of a sink port leave the row
+  function automatic int sink_endpoint(int tile, int sink_port);
+    case (sink_port)
+      NORTH: return tile;
+      SOUTH: return 8 + tile;
+      EAST: return tile + 1;
+      default: return tile - 1;
+    endcase
+  endfunction
+
+  function automatic int arbitration_group(int tile, int sink_port);
+    case (sink_port)
+      NORTH: return 40 + tile;
+      SOUTH: return 50 + tile;
+      EAST: return 20 + tile;
+      default: return 30 + tile;
+    endcase
+  endfunction
+
+  function automatic void queue_arbitration(arbitration_source_t sources[$], int sink, int group, int count);
+    logic [15:0] head;
+    for (int index = 0; index < count; index++)
+      foreach (sources[entry]) begin
+        if (sources[entry].vc)
+          head = group_head(group, 8'(index));
+        else
+          head = mask_head(8'(1 << (sink % 8)), sink < 8, sink >= 8, 0, 3'(index));
+        queue_flit(sources[entry].endpoint, make_flit(sources[entry].vc, head, random.payload()));
+      end
+  endfunction
+
+  // pass-through entries for the reduction streams of every tile and sink port
+  task automatic arbitration_tables();
+    int sink_ports[4] = '{NORTH, SOUTH, EAST, WEST};
+    int group;
+    for (int tile = 0; tile < 8; tile++)
+      foreach (sink_ports[port]) begin
+        group = arbitration_group(tile, sink_ports[port]);
+        set_entry(tile, group, 4'b0000, 4'b0000, sink_ports[port], 1'b0);
+        if (tile > 0)
+          set_entry(tile - 1, group, 4'b0000, 4'b0000, (sink_ports[port] == WEST) ? NORTH : EAST, 1'b0);
+        if (tile < 7)
+          set_entry(tile + 1, group, 4'b0000, 4'b0000, (sink_ports[port] == EAST) ? NORTH : WEST, 1'b0);
+        if (tile == 3 || tile == 4) begin
+          if (sink_ports[port] == EAST || sink_ports[port] == WEST)
+            set_entry(CENTER, group, 4'b0000, 4'b0000, (sink_ports[port] == EAST) ? EAST : WEST, 1'b0);
+          else
+            set_entry(CENTER, group, 4'b0000, 4'b0000, (tile == 3) ? WEST : EAST, 1'b0);
+        end
+      end
+    set_entry(4, 60, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(CENTER, 60, 4'b0000, 4'b0000, WEST, 1'b0);
+    set_entry(3, 60, 4'b0000, 4'b0000, NORTH, 1'b0);
+    set_entry(3, 61, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(CENTER, 61, 4'b0000, 4'b0000, EAST, 1'b0);
+    set_entry(4, 61, 4'b0000, 4'b0000, NORTH, 1'b0);
+    config_fence("pass-through tables");
+  endtask
+
+  // Tiles three apart share no link, so each set of them runs its streams at once.
+  task automatic tile_arbitration(int sink_ports[], int subsets[], int flits);
+    int tile_sets[3][] = '{'{0, 3, 6}, '{1, 4, 7}, '{2, 5}};
+    int channel[9];
+    int requester_of[];
+    int sink;
+    arbitration_source_t sources[$];
+    arbitration_source_t phase_sources[9][$];
+    for (int r = 0; r < 9; r++)
+      channel[r] = r % 2;
+    foreach (sink_ports[port])
+      foreach (subsets[subset])
+        foreach (tile_sets[set]) begin
+          board.logging = 1;
+          foreach (tile_sets[set][member]) begin
+            phase_sources[member] = tile_sources(tile_sets[set][member], sink_ports[port], subsets[subset]);
+            if (phase_sources[member].size() > 1)
+              queue_arbitration(phase_sources[member], sink_endpoint(tile_sets[set][member], sink_ports[port]),
+                                arbitration_group(tile_sets[set][member], sink_ports[port]), flits);
+          end
+          wait_idle("arbitration streams", 4000);
+          board.logging = 0;
+          foreach (tile_sets[set][member]) begin
+            sources = phase_sources[member];
+            if (sources.size() < 2)
+              continue;
+            sink = sink_endpoint(tile_sets[set][member], sink_ports[port]);
+            requester_of = new[2 * ENDPOINTS];
+            foreach (requester_of[source])
+              requester_of[source] = -1;
+            foreach (sources[entry])
+              requester_of[2 * sources[entry].endpoint + sources[entry].vc] = sources[entry].requester;
+            check_grant_order($sformatf("tile %0d port %0d, inputs %02h", tile_sets[set][member], sink_ports[port],
+                                        subsets[subset]), sink, 9, requester_of, channel, 4 * sources.size(),
+                              sources.size() * (flits - 12) - 1);
+          end
+          clear_log();
+        end
+  endtask
+
+  task automatic test_arbitration();
+    int flits = 40;
+    int channel[9];
+    int requester_of[];
+    arbitration_source_t source;
+    arbitration_source_t sources[$];
+    watchdog_cycles = 30000;
+    start_row();
+    arbitration_tables();
+
+    case_begin("grant order of streams from up to six tile inputs into the engine or memory-tile output");
+    tile_arbitration('{NORTH, SOUTH}, '{6'h3F, 6'h15, 6'h2A, 6'h07}, flits);
+
+    case_begin("grant order of streams from the NoC and a tile into each center link");
+    for (int r = 0; r < 9; r++)
+      channel[r] = r % 2;
+    for (int side = 0; side < 2; side++)
+      for (int subset = 0; subset < 3; subset++) begin
+        sources.delete();
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+          if (subset == 1 && bit_index % 2 == 1)
+            continue;
+          if (subset == 2 && bit_index == 3)
+            continue;
+          if (bit_index < 2)
+            source.endpoint = (side == 0) ? 4 + 8 * bit_index : 3 + 8 * bit_index;
+          else
+            source.endpoint = ENDPOINT_NOC;
+          source.vc = bit_index % 2;
+          if (bit_index < 2)
+            source.requester = ((side == 0) ? 2 * EAST : 2 * WEST) + bit_index;
+          else
+            source.requester = 2 * NOC + bit_index - 2;
+          sources.push_back(source);
+        end
+        board.logging = 1;
+        queue_arbitration(sources, (side == 0) ? 3 : 4, 60 + side, flits);
+        wait_idle("center arbitration streams", 4000);
+        board.logging = 0;
+        requester_of = new[2 * ENDPOINTS];
+        foreach (requester_of[index])
+          requester_of[index] = -1;
+        foreach (sources[entry])
+          requester_of[2 * sources[entry].endpoint + sources[entry].vc] = sources[entry].requester;
+        check_grant_order($sformatf("center %s link, subset %0d", (side == 0) ? "west" : "east", subset),
+                          (side == 0) ? 3 : 4, 7, requester_of, channel, 4 * sources.size(),
+                          sources.size() * (flits - 12) - 1);
+        clear_log();
+      end
+  endtask
+
+  task automatic test_arbitration_links();
+    int join_sets[2][] = '{'{1, 3, 5, 7}, '{2, 4, 6}};
+    watchdog_cycles = 30000;
+    start_row();
+    arbitration_tables();
+
+    case_begin("grant order of streams from up to six tile inputs into a link to the next block");
+    tile_arbitration('{EAST, WEST}, '{6'h3F, 6'h29, 6'h16, 6'h0F}, 40);
+
+    case_begin("joins at a tile between two forward streams into its engine port");
+    for (int tile = 1; tile < 8; tile++)
+      set_entry(tile, 10 + tile, 4'b0100, 4'b1100, 0, 1'b1);
+    config_fence("join tables");
+    foreach (join_sets[set]) begin
+      foreach (join_sets[set][member]) begin
+        int tile;
+        tile = join_sets[set][member];
+        for (int index = 0; index < 60; index++) begin
+          queue_flit(tile - 1, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(index)), random.payload()));
+          queue_flit(8 + tile, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(index)), random.payload()));
+          if (index % 2 == 0) begin
+            queue_flit(tile, make_flit(1'b1, group_head(10 + tile, 8'(index)), random.close_payload()));
+            queue_flit(8 + tile, make_flit(1'b1, group_head(10 + tile, 8'(index)), random.close_payload()));
+          end
+        end
+      end
+      wait_idle("joins between streams", 4000);
+    end
+
+  endtask
+
+  task automatic test_arbitration_reset();
+    int channel[9];
+    int requester_of[];
+    int tiles[2] = '{1, 6};
+    int meet_tiles[2] = '{2, 5};
+    int subsets[2] = '{6'h15, 6'h07};
+    arbitration_source_t sources[2][$];
+    watchdog_cycles = 20000;
+    start_row();
+    for (int r = 0; r < 9; r++)
+      channel[r] = r % 2;
+
+    // The round-robin pointer starts at requester 0 after a reset, so the first two heads of a tile
+    // meet there only if they reach the allocator in the same cycle. The west input is four cycles
+    // further from the pins, or eight at tile 4, and each offset around that is tried. Odd and even
+    // tiles take turns, because the west stream of a tile passes the allocator of the one before.
+    case_begin("first grant after a core reset between heads of the west and memory-tile inputs");
+    for (int offset = 3; offset <= 5; offset++)
+      for (int parity = 0; parity < 2; parity++) begin
+        core_reset_pulse(16);
+        wait_row_up(200);
+        run_cycles(8);
+        for (int tile = 2 - parity; tile < 8; tile += 2)
+          queue_flit(tile - 1, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(offset)), random.payload()));
+        run_cycles(offset);
+        for (int tile = 2 - parity; tile < 8; tile += 2)
+          if (tile != 4)
+            queue_flit(8 + tile, make_flit(1'b0, mask_head(8'(1 << tile), 1, 0, 0, 3'(offset)), random.payload()));
+        run_cycles(4);
+        if (parity == 0)
+          queue_flit(12, make_flit(1'b0, mask_head(8'h10, 1, 0, 0, 3'(offset)), random.payload()));
+        wait_idle("first grant");
+      end
+
+    // A stream that holds the pointer just after the engine requester lets the reduction heads of
+    // the west and memory-tile inputs meet there, with no reservation yet, as they arrive together.
+    case_begin("reduction heads of the west and memory-tile inputs meeting behind an engine stream");
+    for (int offset = 3; offset <= 5; offset++) begin
+      core_reset_pulse(16);
+      wait_row_up(200);
+      foreach (meet_tiles[index]) begin
+        set_entry(meet_tiles[index] - 1, 59, 4'b0000, 4'b0000, EAST, 1'b0);
+        set_entry(meet_tiles[index], 59, 4'b0000, 4'b0000, EAST, 1'b0);
+        set_entry(meet_tiles[index] + 1, 59, 4'b0000, 4'b0000, NORTH, 1'b0);
+      end
+      run_cycles(150);
+      board.logging = 1;
+      foreach (meet_tiles[index])
+        for (int flit = 0; flit < 30; flit++)
+          queue_flit(meet_tiles[index], make_flit(1'b0, mask_head(8'(1 << (meet_tiles[index] + 1)), 1, 0, 0, 3'(flit)),
+                                                 random.payload()));
+      run_cycles(12);
+      foreach (meet_tiles[index])
+        for (int flit = 0; flit < 2; flit++)
+          queue_flit(8 + meet_tiles[index] - 1, make_flit(1'b1, group_head(59, 8'(flit)), random.payload()));
+      run_cycles(offset);
+      foreach (meet_tiles[index])
+        for (int flit = 0; flit < 2; flit++)
+          queue_flit(8 + meet_tiles[index], make_flit(1'b1, group_head(59, 8'(flit)), random.payload()));
+      wait_idle("reduction heads behind a stream");
+      board.logging = 0;
+      foreach (meet_tiles[index])
+        void'(check_no_idle($sformatf("tile %0d east link, offset %0d", meet_tiles[index], offset), meet_tiles[index] + 1,
+                            board.log_cycle[meet_tiles[index] + 1].size() - 1));
+      clear_log();
+    end
+
+    // After a reset the pointer stands where the configuration flits left it, and the memory-tile
+    // neighbor is held down until every head waits, so the first reservations are taken among
+    // heads that all lack a credit.
+    case_begin("heads that wait for a memory-tile neighbor held down after a core reset");
+    foreach (subsets[subset]) begin
+      core_reset_pulse(16);
+      wait_row_up(200);
+      if (subsets[subset][1]) begin
+        foreach (tiles[index])
+          set_entry(tiles[index], arbitration_group(tiles[index], SOUTH), 4'b0000, 4'b0000, SOUTH, 1'b0);
+        run_cycles(150);
+      end
+      foreach (tiles[index])
+        neighbor_reset[8 + tiles[index]] = 1;
+      run_cycles(8);
+      board.logging = 1;
+      foreach (tiles[index]) begin
+        sources[index] = tile_sources(tiles[index], SOUTH, subsets[subset]);
+        queue_arbitration(sources[index], 8 + tiles[index], arbitration_group(tiles[index], SOUTH), 40);
+      end
+      run_cycles(60);
+      foreach (tiles[index])
+        neighbor_reset[8 + tiles[index]] = 0;
+      wait_idle("heads behind a neighbor held down");
+      board.logging = 0;
+      foreach (tiles[index]) begin
+        requester_of = new[2 * ENDPOINTS];
+        foreach (requester_of[entry])
+          requester_of[entry] = -1;
+        foreach (sources[index][entry])
+          requester_of[2 * sources[index][entry].endpoint + sources[index][entry].vc] = sources[index][entry].requester;
+        // a configuration flit for a tile is granted at it from the center side, requester 2 or 0
+        check_grant_order($sformatf("tile %0d after a held neighbor, inputs %02h", tiles[index], subsets[subset]),
+                          8 + tiles[index], 9, requester_of, channel, 0, sources[index].size() * 28 - 1,
+                          subsets[subset][1] ? ((tiles[index] < 4) ? 3 : 1) : 0);
+      end
+      clear_log();
+    end
+  endtask
+
+  function automatic void clear_log();
+    for (int endpoint = 0; endpoint < ENDPOINTS; endpoint++) begin
+      board.log_cycle[endpoint].delete();
+      board.log_source[endpoint].delete();
+    end
+  endfunction

@@ -1,0 +1,123 @@
+Surviving mutants
+=================
+
+The sign-off command's mutants check draws the same 30 mutants, and 20 more
+in control logic, at each level on every run. In the whole run of layout-5
+(L5) the bars passed at every level, and 22 mutants survived: 7 in the tile,
+7 in the center and 8 in the row. Each survivor was read against its RTL
+line and the mutated netlist that the check writes, and either answered by
+a new testbench run or shown to change no port in any reachable state.
+
+New runs
+--------
+
+Five runs were added to the testbench and to every level's list of runs.
+
+===================== ==========================================================
+run                   what it checks
+===================== ==========================================================
+counters              each error counter of tiles 0, 3, 6 and 7 is cleared
+                      alone, and every counter reads back its own count
+egress                two queued flits always leave the NoC egress in one beat,
+                      a 4,000-flit reduction stream into the NoC at 30% tready
+                      drains, and one stream then runs at full rate
+arbitration           the grants at every tile output from up to six inputs
+                      follow the allocator's rules (round-robin pointer, stall,
+                      reservation with its 16-cycle limit and hold-off), and no
+                      output idles while its inputs wait
+arbitration_links     the same at the center's two links and for two joining
+                      streams
+arbitration_reset     the first grants after a core reset
+===================== ==========================================================
+
+The arbitration runs replay the grants seen at one output against the
+allocator rules of the specification from every start state, drop the start
+states that predict another grant, and fail when none is left. Every new run
+passes on the RTL in Verilator (1.1 to 7.2 s a run) and in the four-state
+simulator, and each was seen to fail on the mutant it answers, both on a
+hand-mutated copy of the RTL and on the mutated netlist of the check. With
+the new runs the gate-level simulation check passed at the tile (34 items,
+run with ``--only gatesim``) on the netlists of L5.
+
+Survivors
+---------
+
+Caught by a new run, with the failure seen on the mutated netlist:
+
+====== ===== ================================================ ============================================================
+level  #     mutant                                           run and message
+====== ===== ================================================ ============================================================
+tile   4     stalled[7] inverted in the first-stalled search  arbitration: "requester 3 granted where the allocator
+                                                              rules give 5"
+tile   27    a constant bit of the priority order             arbitration_reset: "north3_tx idle for 2 cycles from cycle
+                                                              959 while its inputs wait"
+tile   31    error_index == k inverted in the counter clear   counters: "register 0c2 of block 3 reads 00000000,
+                                                              expected 00000002"
+center 5     a constant bit of granted - 1 in the NoC         egress: "reduction stream hangs: 2809 flits still queued"
+             flit accept
+center 96    empty_odd stuck at 1 in the beat former          egress: "one lone flit and eight queued ones left in 6
+                                                              beats, 3 of them pairs, not in 5 beats with 4 pairs"
+center 105   first_stalled inverted in the reservation        arbitration: "requester 4 granted where the allocator
+                                                              rules give 2"
+row    97    first_stalled stuck at 1                         arbitration: "arbitration streams hangs: 23 flits still
+                                                              queued"
+row    105   a pointer term of the priority order             arbitration_reset: "unexpected flit vc 0 head 2140" (two
+                                                              heads merged)
+====== ===== ================================================ ============================================================
+
+Shown to change no port in any reachable state:
+
+====== ===== =============================================================================
+level  #     reason
+====== ===== =============================================================================
+tile   2     a configuration flit reaches a tile's east input only from the east, where
+             its target is always reachable, so config_source of port 1 is always 0
+tile   104   the pointer is one-hot from reset, and the mux input forced to 0 is 0 for
+             every one-hot value
+center 15    a head that can win a join is a group-mode reduction flit, whose bit 14 is 0
+center 102   as tile 104
+row    8     when byte 0 is the first non-empty byte its count is at most 3, so bit 2 is
+             0 wherever the mux uses it
+row    19    at the east input the east bit is always removed as the arrival port, and
+             east_columns is used nowhere else
+row    27    the stuck node forces channel 1 only at tile 0's west output, which is tied
+             off and never loads (inferred from the runs that pass, the port index was
+             not traced)
+row    100   an unpaid arrival needs granted = 0 while the link is live, which no run
+             reached and which the credit rules exclude
+row    101   pointer[0] forced high matters only for an all-zero pointer, which the
+             one-hot pointer never holds
+====== ===== =============================================================================
+
+Still open
+----------
+
+Four survivors have no run that catches them, and they stay listed as
+weaknesses of the testbench:
+
+* tile 108 and row 91: one reservation-order term, which changes a grant only
+  while the reservation pointer is 0, 1 or 2. The arbitration checker leaves
+  the reservation state open, and some start state of the unmutated rules
+  reproduces the mutant's grants. A checker that tracks the reservation state
+  cycle by cycle from a reset would catch it.
+* center 2: a reservation-order term that shows only when the west forward
+  and west reduction requesters of the center stall together on missing
+  credit. It needs a credit-limited center link and a checker that models
+  credits.
+* tile 96 and center 95: load_valid stuck at 1 in the link output changes
+  tx_data only in cycles with tx_valid low. The interface defines the data
+  only with valid high, so no port check can fail on it.
+
+The mutants check of the testbench with the new runs, run alone at each
+level on the layouts of L5, gave these figures:
+
+====== ======================= =======================
+level  all mutants             control mutants
+====== ======================= =======================
+tile   29 of 30 (26 in L5)     17 of 20 (17 in L5)
+center 28 of 30 (27 in L5)     18 of 20 (16 in L5)
+row    27 of 30 (27 in L5)     17 of 20 (15 in L5)
+====== ======================= =======================
+
+The whole run of layout-6 gives the figures of the release (Whole run of
+layout-6).
