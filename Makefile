@@ -145,13 +145,15 @@ FORCE:
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
 OWN_CHECKS := scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
-# --record renews runs/signoff.csv after a change that moves the figures
-SIGNOFF_RECORD ?=
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures, and SIGNOFF_FLAGS=--release holds every level to the release
+# bars against that record
+SIGNOFF_FLAGS ?= $(SIGNOFF_RECORD)
 
 signoff: handoff
 	@failed=0; \
 	for level in $(LEVELS); do \
-		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_RECORD) --out $(BUILD)/signoff/$$level || failed=1; \
+		$(SIGNOFF) run signoff/$$level.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || failed=1; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || { echo "own check $$check missed"; failed=1; }; \
