@@ -1,5 +1,5 @@
-Hot-spot fix 6: clock buffers under the M5 pairs (trial)
-========================================================
+Hot-spot fix 6: clock buffers under the M5 pairs
+================================================
 
 On layout-5 the worst static drop of both blocks still sat at single clock
 buffers. The drop map of the tile's whole run (Whole run of layout-5) had a
@@ -68,7 +68,10 @@ few ps. The keep-outs of trial H gave little more. In both trials the worst
 point of the tile stayed at the roots of the gated trees in its middle
 (``clkbuf_0__15118_`` to ``clkbuf_0__15124_``), which the tree builder places side
 by side near the lanes' clock gates, so the next step is to spread those
-roots over their registers. Every level is already within its share, so
-neither trial is carried into the design yet: fix G goes into the next whole
-run together with the spreading of the gated roots, and its record is
-completed there.
+roots over their registers.
+
+Fix G was first kept out of the design, since every level was already
+within its share. Fix 7 then sized the small gated roots down without moving
+the worst point, and fix 8 split the banks behind the lanes' gates. Fix G is
+carried together with fix 8 in layout-6 (commit cc206f5), and the whole run
+of layout-6 gives its figures on the final layout (Whole run of layout-6).

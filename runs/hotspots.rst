@@ -6,9 +6,10 @@ the power of the virus window of the bench's virus run. The blocks are fed at
 their M7 pins and the row at the 558 feed points of each rail's bumps. Each
 block's share is 0.5% of the supply and the row's 1.9%. The limit is 3% per
 rail at 1.25 times the virus power, so the shares add up to 2.4% at the virus
-power, which is what the check computes. The fixes so far add straps, build
-the port clock branches from smaller buffers and keep cells out of two margin
-rows of the row. None moves a bump or grows an outline.
+power, which is what the check computes. The fixes add straps, build the
+port clock branches from smaller buffers, keep cells out of two margin rows
+of the row, move the large clock buffers under the M5 pairs and split the
+lanes' gated banks over two buffers. None moves a bump or grows an outline.
 
 Fixes
 -----
@@ -24,11 +25,17 @@ fix level  change                                                  commit  recor
 3   row    no cells in the margin rows next to the blocks          553953b Hot-spot fix 3: margin rows of the row
 4   blocks one more M6 pair along the north edge                   bed539d Hot-spot fix 4: M6 pair along the north edge
 5   blocks M5 pairs every 2.7 um                                   bed539d Hot-spot fix 5: M5 pitch
-6   blocks clock buffers under the M5 pairs (trial, not carried)   \-      Hot-spot fix 6: clock buffers under the M5
-                                                                           pairs (trial)
+6   blocks clock buffers under the M5 pairs                        cc206f5 Hot-spot fix 6: clock buffers under the M5
+                                                                           pairs
+7   blocks gated roots of four loads or fewer sized down (trial,   \-      Hot-spot fix 7: gated roots sized down
+           not carried)                                                    (trial, not carried)
+8   blocks gated banks of 24 registers or more split in two        cc206f5 Hot-spot fix 8: gated banks split in two
+9   row    a fourth M9 strap of each net between the bump columns, cc206f5 Hot-spot fix 9: M9 straps of the row
+           every M9 strap 2.0 um wide
 === ====== ======================================================= ======= =============================================
 
-Fixes 1 to 3 went in with one commit and fixes 4 and 5 with another, so the
+Fixes 1 to 3 went in with one commit, fixes 4 and 5 with another and fixes
+6, 8 and 9 with a third, so the
 order within a commit follows the runs. The tile's first whole run had the
 M7 pairs every 10.8 um and BUFx12f to BUFx24 at its port leaves, and the
 center's first whole run already had the 5.4 um pitch with those leaves, so
@@ -60,6 +67,12 @@ P2    blocks   P1 with M5 pairs every 2.7 um                    power, ir       
 W     every    layouts of layout-4, row rebuilt at 48551de      whole run at 48551de    Own checks after layout-4
 L5    every    layout-5 from an empty build folder at ffe6968   whole run               Whole run of layout-5
 G     blocks   L5 with the clock buffers under the M5 pairs     power, ir               Hot-spot fix 6
+G7    blocks   G with the small gated roots sized down, and     power, ir (tile)        Hot-spot fix 7
+               the tile's setup margin of 20 ps
+G8    blocks   flow of cc206f5 from L5's placed layouts         power, ir               Hot-spot fix 8
+R9    row      flow of cc206f5 from L5's row floorplan, on      power, ir               Hot-spot fix 9
+               L5's blocks
+L6    every    layout-6 from an empty build folder at cc206f5   whole run               Whole run of layout-6
 ===== ======== ================================================ ======================= ===============================
 
 In the records of the fixes, not measured means that no run measured the
@@ -89,7 +102,11 @@ fix 4, north M6 pair         bed539d 0.493% / 0.524%  0.595% / 0.581%  not measu
 fix 5, M5 pitch              bed539d 0.299% / 0.364%  0.444% / 0.396%  not measured       P2
 fix 5, whole run of layout-4 48551de 0.321% / 0.387%  0.373% / 0.399%  1.213% / 1.327%    W
 fix 5, layout-5 rebuilt      ffe6968 0.338% / 0.358%  0.399% / 0.364%  1.169% / 1.280%    L5
-trial 6, clock buffers       \-      0.312% / 0.331%  0.369% / 0.356%  not measured       G
+fix 6, clock buffers         cc206f5 0.312% / 0.331%  0.369% / 0.356%  not measured       G
+trial 7, gated roots         \-      0.303% / 0.335%  not measured     not measured       G7
+fix 8, gated banks           cc206f5 0.286% / 0.345%  0.356% / 0.351%  not measured       G8
+fix 9, row M9 straps         cc206f5 see fix 8        see fix 8        0.976% / 1.110%    R9
+fixes 6, 8 and 9, layout-6   cc206f5 L6_TILE          L6_CENTER        L6_ROW             L6
 ============================ ======= ================ ================ ================== ===========
 
 (1) The tile's first whole run came before fix 1, and the row's first drop
@@ -100,7 +117,8 @@ figures (R1) before fix 3. The records do not place R1 against fixes 1 and
 
 The tile north pair trial TN, on layout-3, gave 0.49% / 0.52%. Fix 3 does
 not touch the blocks, so their figures on that line are those of the line
-above.
+above. Fix 9 likewise does not touch the blocks, and R9 ran on the
+blocks of L5.
 
 Last whole run
 --------------

@@ -70,6 +70,15 @@ center  clock    d530772 (14)   +13.5   0          +10.0    \-       \-    77.2%
 center  detail   d530772 (14)   +6.7    0          +8.9     10       0     78.1%       layout-5
 center  eco      d530772 (14)   +6.7    0          +8.9     \-       0     78.1%       layout-5
 row     route    d530772 (14)   +24.3   0          +69.8    0        0     \-          layout-5
+tile    place    d530772 (15)   -55.4   -4.358     (2)      \-       \-    72.8%       layout-6
+tile    clock    d530772 (15)   +3.7    0          +10.0    \-       \-    78.7%       layout-6
+tile    detail   d530772 (15)   -0.1    -0.0001    +9.2     4        0     80.0%       layout-6
+tile    eco      d530772 (15)   +10.8   0          +9.2     \-       0     80.0%       layout-6
+center  place    d530772 (15)   -144.6  -162.886   (2)      \-       \-    73.8%       layout-6
+center  clock    d530772 (15)   +15.2   0          +10.0    \-       \-    77.4%       layout-6
+center  detail   d530772 (15)   +5.3    0          +9.4     35       0     78.1%       layout-6
+center  eco      d530772 (15)   +10.0   0          +9.6     \-       0     78.1%       layout-6
+row     route    d530772 (15)   +10.8   0          +74.3    0        0     \-          layout-6
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -120,6 +129,11 @@ on the layers above M3.
 commit ffe6968, at 8 threads. Utilization at detail and eco leaves out fill
 and decap.
 
+(15) The whole run of layout-6: make signoff from an empty build folder at
+commit d18c80a, at 8 threads. A first whole run at cc206f5 applied the
+tile's 20 ps repair margin at placement too, reached -9.9 ps after the
+tile's ECO and was stopped before sign-off (Whole run of layout-6).
+
 Records
 -------
 
@@ -150,6 +164,13 @@ hotspot-2-port-buffers.rst   port clock branches built from the main tree's buff
 hotspot-3-row-margins.rst    no cells in the row's margin rows next to the blocks
 hotspot-4-north-m6-pair.rst  one more M6 pair along the north edge of both blocks
 hotspot-5-m5-pitch.rst       M5 pairs every 2.7 um
+hotspot-6-clock-buffers.rst  large clock buffers under the middle of the nearest M5 pair
+hotspot-7-gated-roots.rst    small gated roots kept at their size (trial not carried)
+hotspot-8-split-banks.rst    gated banks of 24 registers or more split over two buffers
+hotspot-9-row-m9.rst         a fourth M9 strap of each net and 2.0 um M9 at the row
 hotspots.rst                 the order of the hot-spot fixes and each level's drop after
                              each, against 3% at 1.25 times the virus power
+mutants.rst                  five testbench runs for the surviving mutants; four
+                             survivors open
+layout-6.rst                 the whole run of release 1.0 and the release runs
 ============================ ===========================================================
