@@ -22,6 +22,11 @@ foreach inst [$block getInsts] {
 # setup and hold repair on the extracted wires. Area counts for little here,
 # so repair may spend it.
 global_route -start_incremental
+
+# slew on the extracted wires: one 105 um net from an INVx2 in the center
+# reached 390 ps at SS, over the 320 ps limit, with no miss in the estimate
+repair_design -slew_margin $eco_slew_margin
+
 set_opt_config -area_per_period $eco_area_per_period
 repair_timing -setup -setup_margin $eco_setup_margin
 

@@ -105,6 +105,7 @@ set setup_margin 0.0
 # ECO on the routed blocks
 set eco_setup_margin 3.0
 set eco_hold_margin 2.0
+set eco_slew_margin 10
 set eco_swap_margin 10.0
 set eco_area_per_period 30
 
