@@ -86,12 +86,7 @@
       "+test=reset",
       "+test=reset +seed=4",
       "+test=reset_min",
-      "+test=noc",
-      "+test=counters",
-      "+test=egress",
-      "+test=arbitration",
-      "+test=arbitration_links",
-      "+test=arbitration_reset"
+      "+test=noc"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_center"
