@@ -81,6 +81,22 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
+# runs for mutants that survived the sign-off list, which the sign-off
+# command's design check caps at 12 runs
+MUTANT_RUNS := counters egress arbitration arbitration_links arbitration_reset
+
+bench-mutants: bench
+	@period=$(call bench_field,["clocks"][0]["period_ns"]); failed=0; \
+	for run in $(MUTANT_RUNS); do \
+		$(BENCH_DIR)/obj/bench +test=$$run +period_ns=$$period > "$(BENCH_DIR)/test=$$run.log" 2>&1; \
+		if [ "$$(grep -v '^- ' "$(BENCH_DIR)/test=$$run.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/test=$$run.log"; then \
+			echo "pass  +test=$$run"; \
+		else \
+			echo "FAIL  +test=$$run"; failed=1; \
+		fi; \
+	done; \
+	exit $$failed
+
 # the virus with the partials of north3 held to one in four cycles must fail on its load
 bench-fault: bench
 	$(BENCH_DIR)/obj/bench +test=virus +idle_lane=3 +period_ns=$(call bench_field,["clocks"][0]["period_ns"]) \
@@ -130,7 +146,7 @@ ci-early-row: $(tile_VIEWS) $(center_VIEWS)
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim ci-function ci-flow equiv ci-early
+ci: lint-synth bench-sim bench-mutants ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: ci ci-function ci-flow ci-early
@@ -140,7 +156,7 @@ clean-synth:
 
 FORCE:
 
-.PHONY: synth synth-tile synth-center synth-row lint bench bench-fault model model-faults clean-synth FORCE
+.PHONY: synth synth-tile synth-center synth-row lint bench bench-mutants bench-fault model model-faults clean-synth FORCE
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails

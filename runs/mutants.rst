@@ -11,7 +11,13 @@ a new testbench run or shown to change no port in any reachable state.
 New runs
 --------
 
-Five runs were added to the testbench and to every level's list of runs.
+Five runs were added to the testbench. The sign-off command's design check
+allows at most 12 runs in a level's list, which the existing runs fill, so
+the new runs are not in the lists of designs/ and the sign-off command's
+bench, coverage and mutants checks of the release do not run them.
+``make bench-mutants`` runs them in Verilator, and CI runs that target. A
+first release run with the five runs in the lists (17 runs) failed the
+design check at every level and was stopped.
 
 ===================== ==========================================================
 run                   what it checks
@@ -108,8 +114,8 @@ weaknesses of the testbench:
   tx_data only in cycles with tx_valid low. The interface defines the data
   only with valid high, so no port check can fail on it.
 
-The mutants check of the testbench with the new runs, run alone at each
-level on the layouts of L5, gave these figures:
+The mutants check of the testbench with the new runs in the lists, run
+alone at each level on the layouts of L5, gave these figures:
 
 ====== ======================= =======================
 level  all mutants             control mutants
@@ -119,5 +125,5 @@ center 28 of 30 (27 in L5)     18 of 20 (16 in L5)
 row    27 of 30 (27 in L5)     17 of 20 (15 in L5)
 ====== ======================= =======================
 
-The whole run of layout-6 gives the figures of the release (Whole run of
-layout-6).
+The release run of layout-6, without the new runs in the lists, gives the
+sign-off figures of L5 again (Whole run of layout-6).
