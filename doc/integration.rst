@@ -12,8 +12,12 @@ Nipawin-NOC interface description.
 
 Figures taken from a layout change when the layout is rebuilt. They are
 kept in the tables below, and each table names the run and the report that
-it comes from. The figures here are from layout-5, the whole run at commit
-ffe6968, whose record is Whole run of layout-5.
+it comes from. The figures of the Supply section are from layout-6, the
+release run at commit 79704d6 (Whole run of layout-6). The others are from
+layout-5, the whole run at commit ffe6968 (Whole run of layout-5). Layout-6
+moved clock buffers inside the blocks and added M9 straps to the row, and
+kept every pin where it was: ``make handoff`` found the pin orders
+unchanged.
 
 Views
 -----
@@ -222,7 +226,9 @@ nets            columns alternate VDD (the first) and VSS, both bumps of a
                 column on one net, so each rail's bumps are 50 um apart
 bump            a 16 um pad over three M9 straps of its net, at x - 6, x and
                 x + 6 um
-M9              straps 1.6 um wide over the height of the row, power only
+M9              straps 2.0 um wide over the height of the row, power only: the
+                three under each bump and one more of the net halfway to the
+                next column (x + 12.5 um)
 M8              pairs of 1.6 um straps every 10.8 um from y = 8.0 um over the
                 blocks, a pair of 0.9 um straps in the south margin and one of
                 0.3 um straps in the north margin, power only
@@ -233,9 +239,9 @@ blocks          M7 strap pairs every 5.4 um, joined to the row's M8 through
 =============== ===============================================================
 
 The row's supply pins are its M9 straps, which the chip's bumps land on:
-94 VDD and 93 VSS straps in the abstract of layout-5. The blocks' supply
-pins are their M7 straps (31 VDD and 30 VSS shapes in the tile, 37 and 37
-in the center, layout-5). The abstracts give no other supply pin.
+125 VDD and 124 VSS straps in layout-6. The blocks' supply pins are their
+M7 straps (31 VDD and 30 VSS shapes in the tile, 37 and 37 in the center).
+The abstracts give no other supply pin.
 
 Each level's share of the static drop at the power-virus power is a locked
 limit of its sign-off configuration. The shares add up to 2.4% of the
@@ -244,22 +250,22 @@ of the limit is left for the bumps, the package or the chip above the bump
 feed points. Sign-off feeds each block at its M7 pins and the row at nine
 points of each bump (558 points a net) as ideal sources.
 
-Static drop at the virus power, layout-5 (``build/signoff/LEVEL/report.json``).
+Static drop at the virus power, layout-6 (``build/signoff/LEVEL/report.json``).
 The figures are percent of the 0.70 V supply of the typical corner, at which
 sign-off computes power.
 
 ======== ====== ============ ================= =================
 level    share  power        VDD               VSS
 ======== ====== ============ ================= =================
-tile     0.5%   38.61 mW     0.338% (2.37 mV)  0.358% (2.50 mV)
-center   0.5%   43.21 mW     0.399% (2.79 mV)  0.364% (2.55 mV)
-row      1.9%   357.75 mW    1.169% (8.18 mV)  1.280% (8.96 mV)
+tile     0.5%   38.72 mW     0.286% (2.00 mV)  0.345% (2.42 mV)
+center   0.5%   42.94 mW     0.356% (2.49 mV)  0.351% (2.46 mV)
+row      1.9%   358.40 mW    0.979% (6.85 mV)  1.113% (7.79 mV)
 ======== ====== ============ ================= =================
 
-Rail by rail, the drops of a block and of the row add up to at most 1.64%
-(tile and row, VSS) and 1.64% (center and row, VSS), against 2.4%, and to
-2.05% at 1.25 times the virus power, against 3%. The row's power counts each block with the power of
-its own run.
+Rail by rail, the drops of a block and of the row add up to at most 1.46%
+(tile and row, VSS, and center and row, VSS), against 2.4%, and to 1.83% at
+1.25 times the virus power, against 3%. The row's power counts each block
+with the power of its own run.
 
 Port budgets and timing
 -----------------------
@@ -393,19 +399,17 @@ Open and unchecked
   are recorded (Outline attempt 1: fewer inserted cells, Outline attempt 2:
   a start utilization raised by what was freed, Outline attempt 3: the
   highest start utilization that routes). The first freed space in the
-  blocks but cannot shorten the row, and is carried into layout-5. The
+  blocks but cannot shorten the row, and is carried into layout-5 and 6. The
   other two shorten the row only by starting above 68%, at best to
   1,273.5 um (14.7 times) at 84%, and were taken no further than global
   route. signoff/pending lists the outline.
-* Flat timing of the row at func SS reads -2.4 ps (TNS -5.0 ps) inside
-  u_tile_0, on a path from the group table to the reduction's word queue
-  that ends in three hold buffers. The tile alone signs off at +12.5 ps,
-  and tiles 1 to 6 read +10.3 ps in the same flat run. signoff/pending
-  lists the miss (Whole run of layout-5).
-* The global routes that go into detailed routing are 1 track over
-  capacity in the tile and 10 in the center (Global routes without
-  overflow). Both blocks then route with no violation, and signoff/pending
+* The global routes that go into detailed routing are 4 tracks over
+  capacity in the tile and 35 in the center in layout-6 (Whole run of
+  layout-6). Both blocks then route with no violation, and signoff/pending
   lists both.
+* Four mutants of the sign-off command's sample survive the testbench
+  (Surviving mutants), and the five runs that catch eight others are not in
+  the sign-off lists, which allow 12 runs.
 * The drop in the bumps, the package and the chip above the bump feed
   points is not measured, and the shares leave no part of the limit for it.
 * Only static drop is computed. Dynamic drop and current density

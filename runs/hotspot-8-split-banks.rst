@@ -70,6 +70,28 @@ fall. The center's overflow before detailed routing rose from 6 to 35 tracks,
 along the NoC pins as before, and detailed routing ended with no violation.
 The fix is carried with fix 6 in layout-6.
 
+The whole run of layout-6 (L6) carries fixes 6 and 8 and measured what the
+trial left out. The tile of L6 is G8's layout, and the center is G8's with
+the ECO's slew repair of seven nets, so their drops equal G8's. The sign-off
+command's figures against L5:
+
+====================================== =============== =============== =============== ===============
+figure (sign-off command)              tile, L5        tile, L6        center, L5      center, L6
+====================================== =============== =============== =============== ===============
+setup, func SS / TT / FF               +12.5 / +93.9   +12.6 / +94.5   +19.2 / +98.0   +15.3 / +96.4
+                                       / +136.9 ps     / +137.6 ps     / +140.8 ps     / +138.9 ps
+hold, func SS / TT / FF                +21.4 / +14.7   +22.1 / +13.6   +16.4 / +12.4   +18.0 / +14.3
+                                       / +7.0 ps       / +9.0 ps       / +8.4 ps       / +8.9 ps
+clock latency at SS                    242.5 ps        244.0 ps        234.3 ps        234.6 ps
+clock skew at the registers            91.2 ps         102.4 ps        87.1 ps         101.5 ps
+port skew                              13.0 ps         14.8 ps         65.2 ps         68.3 ps
+clock slew                             31.5 ps         35.5 ps         28.3 ps         26.8 ps
+====================================== =============== =============== =============== ===============
+
+Shift mode's slack is at least func mode's in every column, at both levels.
+The skew at the registers grew by 11 and 14 ps with the slower split banks,
+and the clock latency at the ports and the port skew moved by 3 ps at most.
+
 The next places are the port branch's root in the tile (VSS) and the center's
 east edge, where the M5 pairs end 0.5 um and more inside the die, so that
 the last column of cells reaches its pair over the longest rail run. Neither

@@ -58,5 +58,10 @@ row's own cells, so it equals L5's. R9 ran no timing check of the sign-off
 command, and its slack in both modes at SS and FF was not measured. The
 flow's figures are those of its routing stage at SS. The worst place stayed
 at mid-height, where the blocks' current enters, and it is now 16% (VDD)
-and 13% (VSS) lower. The whole run of layout-6 carries the fix and gives
-the figures of the final layout (Whole run of layout-6).
+and 13% (VSS) lower. The whole run of layout-6 carries the fix, on the
+blocks of fixes 6 and 8 and with the row's shared port buffers fixed, and
+gave 0.979% (VDD) and 1.113% (VSS) at the same places, with setup +10.6 ps
+and hold +24.7 ps from the sign-off command (func SS and func FF, the least
+over both modes and every corner) and no overflow or router violation (Whole
+run of layout-6). The row's setup is lower than in layout-5 because the
+tiles' views changed, not because of the grid.

@@ -72,7 +72,7 @@ G7    blocks   G with the small gated roots sized down, and     power, ir (tile)
 G8    blocks   flow of cc206f5 from L5's placed layouts         power, ir               Hot-spot fix 8
 R9    row      flow of cc206f5 from L5's row floorplan, on      power, ir               Hot-spot fix 9
                L5's blocks
-L6    every    layout-6 from an empty build folder at cc206f5   whole run               Whole run of layout-6
+L6    every    layout-6 from an empty build folder at 79704d6   whole run, release      Whole run of layout-6
 ===== ======== ================================================ ======================= ===============================
 
 In the records of the fixes, not measured means that no run measured the
@@ -106,7 +106,7 @@ fix 6, clock buffers         cc206f5 0.312% / 0.331%  0.369% / 0.356%  not measu
 trial 7, gated roots         \-      0.303% / 0.335%  not measured     not measured       G7
 fix 8, gated banks           cc206f5 0.286% / 0.345%  0.356% / 0.351%  not measured       G8
 fix 9, row M9 straps         cc206f5 see fix 8        see fix 8        0.976% / 1.110%    R9
-fixes 6, 8 and 9, layout-6   cc206f5 L6_TILE          L6_CENTER        L6_ROW             L6
+fixes 6, 8 and 9, layout-6   79704d6 0.286% / 0.345%  0.356% / 0.351%  0.979% / 1.113%    L6
 ============================ ======= ================ ================ ================== ===========
 
 (1) The tile's first whole run came before fix 1, and the row's first drop
@@ -123,42 +123,47 @@ blocks of L5.
 Last whole run
 --------------
 
-The whole run of layout-5 (L5: make signoff from an empty build folder at
-commit ffe6968, with fix 5 and without trial 6) gave SIGNOFF PASS at every
-level. Static drop scales with current, so the drop at 1.25 times the virus
-power is the computed drop scaled by 1.25, and no run was made at that
-power. The scaled figures and the sums are computed from the reports'
-unrounded figures.
+The whole run of layout-6 (L6: make signoff from an empty build folder at
+commit 79704d6, with fixes 6, 8 and 9, at the release bars) gave
+SIGNOFF PASS at every level. Static drop scales with current, so the drop
+at 1.25 times the virus power is the computed drop scaled by 1.25, and no
+run was made at that power. The scaled figures and the sums are computed
+from the reports' figures.
 
-======= ===== =========== =========== ==========
-level   rail  virus power 1.25 times  share
-======= ===== =========== =========== ==========
-tile    VDD   0.338%      0.423%      0.5%
-tile    VSS   0.358%      0.447%      0.5%
-center  VDD   0.399%      0.499%      0.5%
-center  VSS   0.364%      0.455%      0.5%
-row     VDD   1.169%      1.462%      1.9%
-row     VSS   1.280%      1.600%      1.9%
-======= ===== =========== =========== ==========
+======= ===== =========== =========== ========== ==============================================
+level   rail  virus power 1.25 times  share      worst place
+======= ===== =========== =========== ========== ==============================================
+tile    VDD   0.286%       0.358%      0.5%       clkbuf_leaf_31_core_clk (100.386, 7.29), 2 mV
+tile    VSS   0.345%       0.432%      0.5%       clkbuf_0_port_clock_core_clk (84.456, 40.5), 2.42 mV
+center  VDD   0.356%       0.445%      0.5%       _052212_ (199.989, 13.77), 2.49 mV
+center  VSS   0.351%       0.439%      0.5%       _052212_ (199.989, 14.04), 2.46 mV
+row     VDD   0.979%       1.224%      1.9%       u_tile_6 (1306.54, 44.685), 6.85 mV
+row     VSS   1.113%       1.391%      1.9%       u_tile_0 (86.652, 44.685), 7.79 mV
+======= ===== =========== =========== ========== ==============================================
 
 =============== ===== =========== =========== ===================
 levels          rail  virus power 1.25 times  limit, virus / 1.25
 =============== ===== =========== =========== ===================
-tile and row    VDD   1.507%      1.884%      2.4% / 3%
-tile and row    VSS   1.637%      2.047%      2.4% / 3%
-center and row  VDD   1.569%      1.961%      2.4% / 3%
-center and row  VSS   1.643%      2.054%      2.4% / 3%
+tile and row    VDD   1.266%      1.582%      2.4% / 3%
+tile and row    VSS   1.459%      1.823%      2.4% / 3%
+center and row  VDD   1.335%      1.669%      2.4% / 3%
+center and row  VSS   1.464%      1.830%      2.4% / 3%
 =============== ===== =========== =========== ===================
 
 The drops of the levels add. Each sum adds the worst point of a block to the
 worst point of the row, which lie at different places, so it bounds the drop
 at any point. Every sum is within 3% per rail at 1.25 times the virus power,
-and the largest, 2.054% on VSS through the center, leaves 0.95%. The same
-run met setup and hold in both modes at SS, TT and FF at every level. The
-least setup slack was +12.5 ps in the tile, +19.2 ps in the center and
-+24.0 ps in the row, each in func mode at SS, and the least hold slack
-+7.0 ps, +8.4 ps and +24.2 ps, each at FF. The row's worst points lie at
-mid-height between the bump rows (Whole run of layout-5), so its drop is
-set by the M8 and M9 grid between bumps, which no fix here has changed.
-The whole runs at commit 48551de (W) had given 1.714% and 1.726% for the
-same sums.
+and the largest, 1.830% on VSS through the center, leaves 1.17%. The same run met setup
+and hold in both modes at SS, TT and FF at every level:
+
+====== ============== ============== ============== ============== ============== ==============
+level  setup SS       setup TT       setup FF       hold SS        hold TT        hold FF
+====== ============== ============== ============== ============== ============== ==============
+tile   +12.6 ps       +94.5 ps       +137.6 ps      +22.1 ps       +13.6 ps       +9.0 ps
+center +15.3 ps       +96.4 ps       +138.9 ps      +18.0 ps       +14.3 ps       +8.9 ps
+row    +10.6 ps       +129.7 ps      +181.0 ps      +73.9 ps       +48.2 ps       +24.7 ps
+====== ============== ============== ============== ============== ============== ==============
+
+Each figure is the least of func and shift mode, and func mode holds it in
+every column. The whole run of layout-5 had given 1.643% and 2.054% for the
+largest sum, and the whole runs at commit 48551de (W) 1.726%.

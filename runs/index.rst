@@ -130,8 +130,9 @@ commit ffe6968, at 8 threads. Utilization at detail and eco leaves out fill
 and decap.
 
 (15) The whole run of layout-6: make signoff from an empty build folder at
-commit d18c80a, at 8 threads. A first whole run at cc206f5 applied the
-tile's 20 ps repair margin at placement too, reached -9.9 ps after the
+commit 79704d6, at 8 threads, with the release bars. The runs at d18c80a
+gave the same figures in every row. A first whole run at cc206f5 applied
+the tile's 20 ps repair margin at placement too, reached -9.9 ps after the
 tile's ECO and was stopped before sign-off (Whole run of layout-6).
 
 Records

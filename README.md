@@ -11,25 +11,29 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![the routed tile](doc/pictures/tile.png)
 
-The routed tile (layout-5), 163.9 um by 80.2 um: input buffers of the west port in
+The routed tile (layout-6), 163.9 um by 80.2 um: input buffers of the west port in
 green, east in yellow, north in cyan and south in magenta, allocator,
 crossbar and output registers in red, reduction lanes in blue, configuration
 and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row.png).
 
 ## Status
 
-`make signoff` from an empty build folder at commit ffe6968 (the whole run
-of layout-5, [runs/layout-5.rst](runs/layout-5.rst)) gives SIGNOFF PASS for
-the tile, the center and the row, and every own check passes in it but one:
-flat timing of the row at func SS reads -2.4 ps inside tile 0, where the tile
-alone signs off at +12.5 ps. Layout-5 keeps the outline of layout-4 with 5,675
-fewer hold buffers in the tile and 11,021 fewer in the center, since the
-scan chains now follow the clock gates (runs/outline-1.rst). The static
-drop of each hot-spot fix is in runs/hotspots.rst.
+Release 1.0 is commit 79704d6. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+ran from an empty build folder in a fresh clone of it (the whole run of
+layout-6, [runs/layout-6.rst](runs/layout-6.rst)), so the sign-off command
+held every level to its release bars against the record in
+runs/signoff.csv. It gives SIGNOFF PASS for the tile (27 checks passed), the center (27)
+and the row (29), and every own check passes in the same run, flat timing
+of the row included. `.ci/run` passed in a fresh
+clone of 79704d6 with an empty HOME in 2,110 s. The commits after
+79704d6 hold the records, documents and pending list of that run, and
+`make bench-mutants`, the testbench runs that answer surviving mutants
+([runs/mutants.rst](runs/mutants.rst)). CI calls that target from b2d451f
+on, and no CI rehearsal has run since; the target passed on its own.
 
-These items stay open in [signoff/pending](signoff/pending), and the hand-off
-carries them, so the design is not signed off against every target of the
-specification:
+The design is not signed off against every target of the specification.
+These items stay open in [signoff/pending](signoff/pending), and the
+hand-off carries them:
 
 * the row is 1,560.4 um long, 18.1 times its height against about 14. At the
   required 68% start after the scan swap, the widths follow from the frozen
@@ -38,43 +42,48 @@ specification:
   outline-3.rst): the best, a start of 84%, gave 1,273.5 um (14.7 times) at
   global route, but breaks the 68% start and was not carried, and about 14
   times would need 88.5%;
-* flat timing at func SS, -2.4 ps (TNS -5.0 ps) inside tile 0;
-* the global route before detailed routing is 1 track over in the tile and
-  10 in the center, against 1,654 and 2,908 in layout-4; detailed routing
-  ends with no violation (runs/overflow.rst).
+* the global route before detailed routing is 4 tracks over in the tile and
+  35 in the center (1,654 and 2,908 in layout-4); detailed routing ends with
+  no violation (runs/overflow.rst).
+
+Layout-6 carries hot-spot fixes 6, 8 and 9: the large clock buffers stand
+under the M5 pairs, the lanes' gated banks are split over two buffers, and
+the row has a fourth M9 strap of each net between the bump columns, with
+every M9 strap 2.0 um wide. Each fix has a run record, and
+[runs/hotspots.rst](runs/hotspots.rst) lists them with each level's drop.
+Four mutants of the sign-off command's sample survive the testbench, and
+runs/mutants.rst lists them with their reasons.
 
 The RTL is frozen at commit d530772. Figures below come from the whole run
-of layout-5 at ffe6968 unless a row says otherwise, and
-[runs/index.rst](runs/index.rst) lists every run. `.ci/run` passed in a
-fresh clone of fbdedd2 with an empty HOME in 1,830 s. Release 1.0 is not
-declared.
+of layout-6 at 79704d6 unless a row says otherwise, and
+[runs/index.rst](runs/index.rst) lists every run.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | ffe6968 |
-| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | ffe6968 |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | ffe6968 |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | ffe6968 |
-| power virus on the final netlists | passes, load asserted | passes at every level; 2.3, 4.4 and 2.4 times the sustained run's toggles (tile, center, row) | netlist-activity | ffe6968 |
-| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | ffe6968 |
-| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | ffe6968 |
-| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +12.5 / +7.0 ps | signoff, layout-5 | ffe6968 |
-| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +19.2 / +8.4 ps | signoff, layout-5 | ffe6968 |
-| setup / hold slack, row on the blocks' views | 0 / 0 | +24.0 / +24.2 ps | signoff, layout-5 | ffe6968 |
-| static drop, tile, worst rail, virus power (38.6 mW) | 0.5% | 0.358% | signoff ir, layout-5 | ffe6968 |
-| static drop, center, worst rail, virus power (43.2 mW) | 0.5% | 0.399% | signoff ir, layout-5 | ffe6968 |
-| static drop, row, worst rail, virus power (357.7 mW) | 1.9% | 1.280% | signoff ir, layout-5 | ffe6968 |
-| static drop, block and row together, per rail | 2.4% at virus power, 3% at 1.25 x | 1.643%, 2.054% at 1.25 x | layout-5 | ffe6968 |
-| flat timing of the row, func SS setup / hold | 0 / 0 | -2.4 (open) / +15.9 ps | flat-timing | ffe6968 |
-| flat timing, FF hold / skew between blocks | 0 / 20 ps | +8.8 / 9.1 ps | flat-timing | ffe6968 |
-| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | equiv | ffe6968 |
-| outline (die area goal) | tile 13,150, center 16,060, row 134,820 um2 | 13,147 / 16,057 / 134,817 um2 | signoff goals | ffe6968 |
-| row length | about 14 x 86.4 um | 1,560.4 um (18.1 x), open | layout-5 | ffe6968 |
-| global route before detailed routing | no overflow | 1 (tile) / 10 (center), open | layout-5 | ffe6968 |
-| SLVT share, tile / center / whole row | at most 28% | 18.0% / 13.2% / 17.3% | slvt-share | ffe6968 |
-| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 72.8% | utilization | ffe6968 |
-| mutants caught, tile / center / row | sign-off's mutants check | 86.7% / 90.0% / 90.0%, pass | signoff mutants | ffe6968 |
-| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | signoff coverage | ffe6968 |
+| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 79704d6 |
+| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | bench sustained; netlist-sustained | 79704d6 |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | bench latency; netlist-latency | 79704d6 |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | bench latency; netlist-latency | 79704d6 |
+| power virus on the final netlists | passes, load asserted | passes at every level; 2.3, 4.4 and 2.4 times the sustained run's toggles (tile, center, row) | netlist-activity | 79704d6 |
+| tile cells (plan 38,000) | 76,000 (sign-off size check) | 43,199 | synthesis at SS | 79704d6 |
+| center cells (plan 30,000) | 60,000 (sign-off size check) | 48,465 | synthesis at SS | 79704d6 |
+| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +12.6 / +9.0 ps | signoff, layout-6 | 79704d6 |
+| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +15.3 / +8.9 ps | signoff, layout-6 | 79704d6 |
+| setup / hold slack, row on the blocks' views | 0 / 0 | +10.6 / +24.7 ps | signoff, layout-6 | 79704d6 |
+| static drop, tile, worst rail, virus power (38.7 mW) | 0.5% | 0.345% | signoff ir, layout-6 | 79704d6 |
+| static drop, center, worst rail, virus power (42.9 mW) | 0.5% | 0.356% | signoff ir, layout-6 | 79704d6 |
+| static drop, row, worst rail, virus power (358.4 mW) | 1.9% | 1.113% | signoff ir, layout-6 | 79704d6 |
+| static drop, block and row together, per rail | 2.4% at virus power, 3% at 1.25 x | 1.464%, 1.830% at 1.25 x | layout-6 | 79704d6 |
+| flat timing of the row, func SS setup / hold | 0 / 0 | +5.7 / +21.6 ps | flat-timing | 79704d6 |
+| flat timing, FF hold / skew between blocks | 0 / 20 ps | +9.2 / 11.7 ps | flat-timing | 79704d6 |
+| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | equiv | 79704d6 |
+| outline (die area goal) | tile 13,150, center 16,060, row 134,820 um2 | 13,147 / 16,057 / 134,817 um2 | signoff goals | 79704d6 |
+| row length | about 14 x 86.4 um | 1,560.4 um (18.1 x), open | layout-6 | 79704d6 |
+| global route before detailed routing | no overflow | 4 (tile) / 35 (center), open | layout-6 | 79704d6 |
+| SLVT share, tile / center / whole row | at most 28% | 17.7% / 14.1% / 17.1% | slvt-share | 79704d6 |
+| tile utilization after the scan swap / placed | 68% / 76% | 68.3% / 72.8% | utilization | 79704d6 |
+| mutants caught, tile / center / row | sign-off's mutants check | 86.7% / 90.0% / 90.0%, pass; 4 survivors open (runs/mutants.rst) | signoff mutants | 79704d6 |
+| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | signoff coverage | 79704d6 |
 
 ## Building
 
@@ -88,6 +97,7 @@ names with their versions. `build/` holds every result and is not committed.
 | `make synth` | synthesizes the tile, the center and the row at SS |
 | `make bench` | runs the row testbench in Verilator, every run of the sign-off list |
 | `make bench-sim` | the same runs in the four-state simulator |
+| `make bench-mutants` | the runs for surviving mutants, outside the sign-off list, in Verilator |
 | `make layout-tile-eco`, `layout-center-eco` | floorplan, grid, scan, placement, clock tree, routing and ECO of a block |
 | `make layout-row-route` | the row on the routed blocks' views, through detailed routing |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every level, and the pictures |
