@@ -9,6 +9,7 @@ array set setting {
     slvt_limit 28
     leak_price 0.04
     port_latency 60
+    keep_hierarchy 0
     sdc {}
     blackbox {}
     parameter {}
@@ -81,6 +82,11 @@ foreach box $setting(blackbox) {
 foreach parameter $setting(parameter) {
     lappend options -parameter $parameter
 }
+# modules kept, with logic optimised across their borders, only to name the
+# cells of each unit in an area report
+if {$setting(keep_hierarchy)} {
+    set_keep_hierarchy -all -across
+}
 read_rtl {*}$options {*}$sources
 
 set_thread_count $setting(threads)
@@ -107,7 +113,11 @@ synthesize -effort $setting(effort) -seed $setting(seed)
 # results
 set out $setting(out)
 file mkdir $out
-write_netlist $out/netlist.v
+if {$setting(keep_hierarchy)} {
+    write_netlist -flat -paths $out/netlist.v
+} else {
+    write_netlist $out/netlist.v
+}
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
 report_checks -path_count 400 > $out/paths.txt
