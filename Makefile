@@ -45,6 +45,17 @@ synth-center: $(SYNTH_CENTER_DIR)/done
 synth-row: $(SYNTH_ROW_DIR)/done
 synth: synth-tile synth-center synth-row
 
+# area by unit, from a synthesis that keeps the modules
+AREA_DIR := $(BUILD)/area
+$(eval $(call synth_rule,switch_tile,$(SDC_TILE),$(AREA_DIR)/tile,keep_hierarchy=1))
+$(eval $(call synth_rule,switch_center,$(SDC_CENTER),$(AREA_DIR)/center,keep_hierarchy=1))
+
+area-report: $(AREA_DIR)/tile/done $(AREA_DIR)/center/done flow/area_report.py
+	@for level in tile center; do \
+		python3 flow/area_report.py $(AREA_DIR)/$$level/netlist.v $(FLOW_HOME)/platforms/asap7/lef > $(AREA_DIR)/$$level.txt; \
+		echo "$$level"; cat $(AREA_DIR)/$$level.txt; \
+	done
+
 # lint
 LINT_TOPS := switch_row switch_tile switch_center
 
@@ -149,7 +160,7 @@ ci-early: $(addprefix ci-early-,$(LEVELS))
 ci: lint-synth bench-sim bench-mutants ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
-.PHONY: ci ci-function ci-flow ci-early
+.PHONY: area-report ci ci-function ci-flow ci-early
 
 clean-synth:
 	rm -rf $(BUILD)/synth
