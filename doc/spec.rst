@@ -60,6 +60,11 @@ The register count explains most of the difference: the input buffers hold
 times its height, against about 14 in the requirements. The outline is not
 frozen yet.
 
+The requirements' strip of about 14 times its height is taken to mean a row
+whose length rounds to 14 times the die height of 86.4 um, so at most 14.5
+times (1,252.8 um). The plan's 1,210 um (14.0 times) is the budget that the
+area recovery aims at (run record Area plan).
+
 Links and flits
 ---------------
 
