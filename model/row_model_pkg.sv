@@ -1,6 +1,6 @@
 package row_model_pkg;
 
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int LANES = 2;
   localparam int GROUPS = 64;
   localparam int ERRORS = 6;

@@ -3,7 +3,7 @@ export BUILD
 
 CONFIG_RUN = AHEAD=1 ARRIVALS=1 WRITES=1 FLUSHES=1
 
-RUNS = link join-traffic join-config
+RUNS = link link-late join-traffic join-config
 
 # every variant is a rule that the specification replaced, and must fail
 FAULTS = \
@@ -12,6 +12,7 @@ FAULTS = \
   link-sender-keeps-credits \
   link-limit-into-count \
   link-limit-unchecked \
+  link-early-unlimited \
   link-short-reset \
   join-held-write \
   join-no-drop \
@@ -27,6 +28,9 @@ faults: $(FAULTS)
 
 link:
 	./check.sh link.m $@ pass
+
+link-late:
+	./check.sh link.m $@ pass EARLY=false
 
 join-traffic:
 	./check.sh join.m $@ pass
@@ -51,6 +55,9 @@ link-limit-into-count:
 
 link-limit-unchecked:
 	./check.sh link.m $@ "credit granted with no entry behind it" FAULT=5
+
+link-early-unlimited:
+	./check.sh link.m $@ "credit granted above the limit" FAULT=6
 
 link-short-reset:
 	./check.sh link.m $@ "flit sent before the receiver reset was taken" RESET_MIN=2

@@ -7,10 +7,16 @@ const
   -- other direction, which shares only the resets and up wires.
   REVERSE: false;
 
+  -- The receiver counts an entry that it pops in a cycle as free in that
+  -- cycle, as on the links between blocks of the row. false is the grant
+  -- of a tile's engine and memory-tile ports, one cycle after the pop.
+  EARLY: true;
+
   -- 0 is the specified link. 1 grants credits while the sender is down,
   -- 2 keeps the receiver credit state when the sender goes down, 3 keeps
   -- the sender counter when the receiver goes down, 4 loads a new credit
-  -- limit into the grant count, 5 accepts any limit and grants against it.
+  -- limit into the grant count, 5 accepts any limit and grants against it,
+  -- 6 grants against D alone in the cycle of a pop.
   FAULT: 0;
 
 type
@@ -192,6 +198,8 @@ var
   credit: 0..1;
   head: Seq;
   grant: boolean;
+  freed: 0..1;
+  cap: 0..D+1;
 begin
   now := block;
   resetting[0] := reset0;
@@ -283,9 +291,18 @@ begin
         if !now[b].far_up & FAULT != 1 & FAULT != 2 then
           block[b].unused[k] := 0;
         endif;
-        grant := (now[b].far_up | FAULT = 1) & outstanding(now[b], k) < min_cap(now[b].limit[k]);
+        freed := 0;
+        if EARLY & popping[b][k] then
+          freed := 1;
+        endif;
+        cap := min_cap(now[b].limit[k]);
+        if FAULT = 6 & freed = 1 then
+          cap := D;
+        endif;
+        grant := (now[b].far_up | FAULT = 1) & outstanding(now[b], k) - freed < cap;
         block[b].credit_out[k] := grant;
         if grant then
+          assert outstanding(now[b], k) - freed < min_cap(now[b].limit[k]) "credit granted above the limit";
           assert block[b].unused[k] < D "credit granted with no entry behind it";
           block[b].unused[k] := block[b].unused[k] + 1;
         endif;

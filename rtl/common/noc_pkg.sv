@@ -3,7 +3,7 @@ package noc_pkg;
   localparam int HEAD_WIDTH = 16;
   localparam int DATA_WIDTH = 128;
   localparam int FLIT_WIDTH = 1 + HEAD_WIDTH + DATA_WIDTH;
-  localparam int DEPTH = 8;
+  localparam int DEPTH = 6;
   localparam int GROUPS = 64;
 
   // routing modes, column mask otherwise

@@ -13,6 +13,7 @@ module link_input
 
   input  logic [1:0][3:0]      credit_limit,
   input  logic [1:0][3:0]      occupancy,
+  input  logic [1:0]           pop,
 
   output logic                 flit_valid,
   output logic                 flit_vc,
@@ -47,13 +48,20 @@ module link_input
   // receiver credits
   // a flit in this register still counts among the unused credits, and it
   // moves to the buffer count at the next edge, so it is counted once.
+  // An entry that is popped in this cycle is free for a new grant. Its data
+  // is read in the next cycle, and the flit of that credit arrives several
+  // cycles later. The pop comes late, so it only selects between two compares.
   for (genvar channel = 0; channel < 2; channel++) begin : g_channel
     logic taken;
     logic [4:0] outstanding;
+    logic below_limit;
+    logic at_limit;
 
     assign taken = flit_valid & (flit_vc == channel[0]);
     assign outstanding = unused_credits[channel] + occupancy[channel];
-    assign credit_grant[channel] = far_up & (outstanding < {1'b0, credit_limit[channel]});
+    assign below_limit = outstanding < {1'b0, credit_limit[channel]};
+    assign at_limit = outstanding <= {1'b0, credit_limit[channel]};
+    assign credit_grant[channel] = far_up & (pop[channel] ? at_limit : below_limit);
 
     always_ff @(posedge clock) begin
       if (reset || !far_up) begin

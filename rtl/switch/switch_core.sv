@@ -2,7 +2,7 @@ module switch_core #(
   parameter int PORTS = 4,
   parameter int LANES = 4,
   parameter bit CENTER = 1'b0,
-  parameter int CREDITS = 8
+  parameter int CREDITS = noc_pkg::DEPTH
 ) (
   input  logic                          clock,
   input  logic                          reset,
@@ -48,6 +48,7 @@ module switch_core #(
   logic [PORTS-1:0]                       far_up;
   logic [PORTS-1:0][1:0][3:0]             occupancy;
   logic [PORTS-1:0][1:0][3:0]             port_limit;
+  logic [PORTS-1:0][1:0]                  credit_pop;
   logic [LIMIT_PORTS-1:0][1:0][3:0]       credit_limit;
 
   logic [PORTS-1:0][5:0]                  read_group;
@@ -164,6 +165,17 @@ module switch_core #(
       assign port_limit[port] = {2{4'(DEPTH)}};
     end
 
+    // A block of the row takes two cycles more than an engine or memory tile
+    // to turn a credit into a flit, so only the ports that face a block grant
+    // again in the cycle of a pop, which keeps every round trip within D. Pops
+    // by the join check come too late for the port's credit register, and
+    // joins need only half a link, so their entries are granted a cycle later.
+    if (CENTER || port == PORT_WEST || port == PORT_EAST) begin : g_early
+      assign credit_pop[port] = {grant[2 * port + 1] | head_consumed[port], forward_pop[port]};
+    end else begin : g_late
+      assign credit_pop[port] = '0;
+    end
+
     link_input u_link_input (
       .clock(clock),
       .reset(reset),
@@ -175,6 +187,7 @@ module switch_core #(
       .rx_credit(rx_credit[port]),
       .credit_limit(port_limit[port]),
       .occupancy(occupancy[port]),
+      .pop(credit_pop[port]),
       .flit_valid(flit_valid[port]),
       .flit_vc(flit_vc[port]),
       .flit_head(flit_head[port]),
