@@ -18,7 +18,11 @@ module reduction_unit #(
   output logic [TAG_WIDTH-1:0] sum_tag
 );
 
-  localparam int SLOTS = 8;
+  // A join holds a slot from the cycle it is taken until its sum leaves, at
+  // the earliest SUM_CYCLES later, and joins come at most LANES/4 a cycle.
+  // One slot more keeps join_ready high while sums leave at once.
+  localparam int SUM_CYCLES = (LANES == 4) ? 7 : (LANES == 1) ? 10 : 8;
+  localparam int SLOTS = (SUM_CYCLES * LANES + 3) / 4 + 1;
 
   logic accept;
   logic load;
@@ -79,6 +83,72 @@ module reduction_unit #(
     assign lane_c = operand_c_q;
     assign last_word = operand_valid;
     assign space_next = 1'b1;
+  end else if (LANES == 2) begin : g_operands
+    // A join takes the lanes for two cycles, words 0 and 1 first. Words 2
+    // and 3 wait in their own registers, and no join is taken in the second
+    // cycle, so nothing else needs to queue.
+    logic              second_half;
+    logic [1:0][31:0]  upper_a;
+    logic [1:0][31:0]  upper_b;
+    logic [1:0][31:0]  upper_c;
+    logic [1:0][31:0]  held_a;
+    logic [1:0][31:0]  held_b;
+    logic [1:0][31:0]  held_c;
+    logic              upper_clock;
+    logic              held_clock;
+    logic              lanes_valid;
+    logic              lanes_last;
+
+    clock_gate u_upper_gate (
+      .clock(clock),
+      .enable(load),
+      .test_enable(scan_en),
+      .gated_clock(upper_clock)
+    );
+
+    always_ff @(posedge upper_clock) begin
+      upper_a <= operand_a[127:64];
+      upper_b <= operand_b[127:64];
+      upper_c <= operand_c[127:64];
+    end
+
+    clock_gate u_held_gate (
+      .clock(clock),
+      .enable(load | second_half),
+      .test_enable(scan_en),
+      .gated_clock(held_clock)
+    );
+
+    always_ff @(posedge held_clock) begin
+      if (second_half) begin
+        held_a <= upper_a;
+        held_b <= upper_b;
+        held_c <= upper_c;
+      end else begin
+        held_a <= operand_a[63:0];
+        held_b <= operand_b[63:0];
+        held_c <= operand_c[63:0];
+      end
+    end
+
+    always_ff @(posedge clock) begin
+      if (reset) begin
+        second_half <= 1'b0;
+        lanes_valid <= 1'b0;
+        lanes_last <= 1'b0;
+      end else begin
+        second_half <= accept;
+        lanes_valid <= accept | second_half;
+        lanes_last <= second_half;
+      end
+    end
+
+    assign lane_in_valid = {2{lanes_valid}};
+    assign lane_a = held_a;
+    assign lane_b = held_b;
+    assign lane_c = held_c;
+    assign last_word = lanes_last;
+    assign space_next = !accept;
   end else begin : g_operands
     reduction_word_queue #(
       .LANES(LANES)
@@ -238,9 +308,15 @@ module reduction_unit #(
       join_ready <= 1'b0;
       sum_valid <= 1'b0;
     end else begin
-      allocate_pointer <= allocate_pointer + 3'(accept);
-      fill_pointer <= fill_pointer + 3'(complete);
-      head_pointer <= head_pointer + 3'(leave);
+      if (accept) begin
+        allocate_pointer <= allocate_pointer == 3'(SLOTS - 1) ? 3'd0 : allocate_pointer + 3'd1;
+      end
+      if (complete) begin
+        fill_pointer <= fill_pointer == 3'(SLOTS - 1) ? 3'd0 : fill_pointer + 3'd1;
+      end
+      if (leave) begin
+        head_pointer <= head_pointer == 3'(SLOTS - 1) ? 3'd0 : head_pointer + 3'd1;
+      end
       occupancy <= occupancy_next;
       stored <= stored_next;
       join_ready <= ready_next & space_next;
@@ -248,7 +324,23 @@ module reduction_unit #(
     end
   end
 
-  assign sum_data = head_in_lanes ? complete_sum : data_slot[head_pointer];
-  assign sum_tag = tag_slot[head_pointer];
+  // the slot count need not be a power of two, so the head slot is chosen by
+  // compare and a pointer past the last slot reads zero
+  logic [TAG_WIDTH-1:0] head_tag;
+  logic [127:0]         head_data;
+
+  always_comb begin
+    head_tag = '0;
+    head_data = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (head_pointer == 3'(slot)) begin
+        head_tag = tag_slot[slot];
+        head_data = data_slot[slot];
+      end
+    end
+  end
+
+  assign sum_data = head_in_lanes ? complete_sum : head_data;
+  assign sum_tag = head_tag;
 
 endmodule
