@@ -34,7 +34,7 @@ set block_rows 297
 set block_utilization 0.68
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set channel_width 5.4
+set channel_width 2.7
 set end_margin 2.7
 set south_margin 4.59
 set north_margin 1.62
