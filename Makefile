@@ -115,6 +115,29 @@ bench-fault: bench
 	grep -qx "BENCH FAIL" $(BENCH_DIR)/virus-idle-lane.log
 	grep "virus load: tile 3 lanes busy in" $(BENCH_DIR)/virus-idle-lane.log
 
+# the credit rule of a link receiver under random limits, outside the row
+# testbench, and once on a receiver that grants on a pop whatever the limit
+CREDIT_DIR := $(BUILD)/credit
+credit_check = verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module link_input_tb \
+	-Mdir $(1)/obj -o check rtl/common/noc_pkg.sv $(2) checks/credit/link_input_tb.sv > $(1)/build.log 2>&1 \
+	|| { tail -n 20 $(1)/build.log; exit 1; }; \
+	$(1)/obj/check > $(1)/check.log 2>&1; tail -n 2 $(1)/check.log
+
+credit-check:
+	@mkdir -p $(CREDIT_DIR)
+	@$(call credit_check,$(CREDIT_DIR),rtl/link/link_input.sv)
+	@grep -qx "CREDIT CHECK PASS" $(CREDIT_DIR)/check.log
+
+credit-check-fault:
+	@mkdir -p $(CREDIT_DIR)/fault
+	sed 's/assign at_limit = outstanding <= {1.b0, credit_limit\[channel\]};/assign at_limit = outstanding <= 5'"'"'(DEPTH);/' \
+		rtl/link/link_input.sv > $(CREDIT_DIR)/fault/link_input.sv
+	! cmp -s rtl/link/link_input.sv $(CREDIT_DIR)/fault/link_input.sv
+	@$(call credit_check,$(CREDIT_DIR)/fault,$(CREDIT_DIR)/fault/link_input.sv)
+	@grep -q "^CREDIT CHECK FAIL" $(CREDIT_DIR)/fault/check.log
+
+.PHONY: credit-check credit-check-fault
+
 # protocol models
 model:
 	$(MAKE) -C model/murphi
@@ -157,7 +180,7 @@ ci-early-row: $(tile_VIEWS) $(center_VIEWS)
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim bench-mutants ci-function ci-flow equiv ci-early
+ci: lint-synth bench-sim bench-mutants credit-check ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: area-report ci ci-function ci-flow ci-early
@@ -171,7 +194,7 @@ FORCE:
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
-OWN_CHECKS := scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
+OWN_CHECKS := credit-check scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures, and SIGNOFF_FLAGS=--release holds every level to the release
 # bars against that record
