@@ -133,3 +133,68 @@ Second review
      - medium
      - A read flag in the configuration header, and a reply flit toward the NoC that takes the read's buffer entry, so the allocator needs no new requester.
      - Bench run config: identity, read-back and reply format.
+
+Area recovery
+-------------
+
+The area plan for release 2.0 (run record Area plan) was read against the
+specification and the requirements before its RTL was committed, with the
+proposed changes run in a scratch copy: the released testbench, checkers
+bound into every link receiver and buffer, a unit harness of the reduction
+unit, a Murphi link model with the early grant, and static timing of the
+released tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - The early grant put the reduction buffer's pop into the port's credit register, and that pop comes from the join check, late in the cycle. On the released tile it forms at 693 to 757 ps, where the register needs its input by about 765 ps, 60 to 110 um away at the block edge.
+     - high
+     - Only the allocator's grants and heads that a join took on arrival (a register) grant in the cycle of the pop. Pops by the join check grant a cycle later, which joins can afford at half a link's rate.
+     - Bench runs at 100% and 100% with the change. Attempt 3's layout, with the join pops still in the early grant, met setup after the ECO by +11.1 ps (tile) and +14.9 ps (center) at every endpoint (Area attempt 3). Sign-off slack checks.
+   * - A2
+     - The budget left out the rounding of each width to the 1.728 um step. Blocks that meet the 1,252.8 um budget give a row of 1,258.0 um (14.56 times).
+     - medium
+     - The plan's budget gives the rounded figures. Every attempt is judged on the rounded widths from the floorplan's own rule.
+     - Area plan (Budget); Area attempt 3, 1,243.4 um from the row's floorplan.
+   * - A3
+     - No run observes a credit limit on a port with the early grant. A receiver that grants on every pop whatever the limit keeps 6 credits outstanding after a limit of 1 is written, and every released bench run passes on it, as does a link model that checks only quiet links.
+     - medium
+     - The link model asserts on every grant that it stays within the limit, with the pop counted.
+     - make model (fault link-early-unlimited). make credit-check: the receiver under random limits and pops for 200,000 cycles; make credit-check-fault fails on that receiver.
+   * - A4
+     - With the center's NoC port on the late grant the ingress on one channel falls to 86%, and every released bench run still passes, since the virus splits the NoC input over both channels.
+     - medium
+     - None needed: every center port has the early grant, and the NoC ingress ran at 600 of 600 flits on each channel for five seeds at core periods of 0.68 and 1.0 ns in the review's run.
+     - That run is not committed, and no committed run measures a single-channel NoC ingress rate (a known weakness).
+   * - A5
+     - With five result slots, a sum held back three cycles in every sixteen costs a join for good: 0.438 joins a cycle against 0.500 with eight.
+     - medium
+     - None. The slots are sized for sums that leave within two cycles of sum_valid, which the specification states. Six slots would hold the rate for stalls of up to four cycles in sixteen, but add about 55 um2 to a tile, which then takes the next width step and a row of 1,257 um.
+     - Bench run sustained (reduction rate 100%) and virus. No run measures the rate under stalled sums.
+   * - A6
+     - The plan changed the link protocol but listed no change to the specification or the link model.
+     - medium
+     - The specification (Parameters, Links and flits, Lanes, Size, Floorplan, Power virus) and the interface description were brought to the new rules, and the link model gained the early grant.
+     - make model: link (with the early grant) and link-late (without) pass.
+   * - A7
+     - The RTL comment gave the difference between a block's and a neighbor's sending time as three cycles; it is two.
+     - low
+     - Comment corrected.
+     - Read.
+   * - A8
+     - The plan closed the bridge FIFO lever on the claim that Gray pointers need a power of two. A cyclic Gray sequence exists for every even length, so two egress banks of 12 would save about 436 um2.
+     - low
+     - Not taken in release 2.0. The egress rate would have to be measured at 12 credits a channel, where about 11 cover the round trip.
+     - Area plan (Levers) lists it as the next lever.
+   * - A9
+     - With D = 6 the bench neighbors grant at most 6 credits, so the two top stages of each tile sender's 8-stage credit counter are never reached and their mutants cannot be killed.
+     - low
+     - A tile's credit counters hold D credits, which is what a neighbor, following the same rules as a block, can grant.
+     - Every bench run fills the counter of each idle link to D, so every stage is reached.

@@ -28,7 +28,10 @@ from a flip-flop and every input is registered before any logic. A neighbor
 (engine column or memory tile) follows the same rules as a block: it may send
 a flit on a channel only with a credit for it, it grants credits only while
 the block's ``up`` is high and only for free buffer space, and it clears its
-credit state when the block's ``up`` falls. Each time a neighbor's ``up``
+credit state when the block's ``up`` falls. A link into the row keeps one
+flit per cycle when the neighbor presents each flit at most two cycles after
+the cycle in which its credit was on the pins, because the row then grants
+every credit again within D = 6 cycles. Each time a neighbor's ``up``
 falls it stays low for at least three core_clk cycles. A shorter drop lets a
 flit sent on an old credit, or a credit granted before the drop was seen,
 cross the drop (both cases are traces of the link model).

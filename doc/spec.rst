@@ -20,7 +20,7 @@ Parameters
 ========== ======= ================================================================
 name       value   meaning
 ========== ======= ================================================================
-D          8       depth of every input buffer, per port and channel
+D          6       depth of every input buffer, per port and channel
 LANES      2       reduction lanes in every tile and in the center (2 to 4)
 GROUPS     64      entries of every group table
 ========== ======= ================================================================
@@ -28,12 +28,17 @@ GROUPS     64      entries of every group table
 LANES is a parameter of ``switch_tile`` and ``switch_center`` with its chosen
 value as the default. The row never overrides it.
 
-D follows from the credit round trip. A credit spent by a sender's allocator
-in cycle 0 is usable again in cycle 7 when the receiver drains at full rate
-(output register 1, receiver input register 2, buffer write 3, allocation and
-pop 4, credit register 4, sender credit register 5, counter update 6). Seven
-credits cover the loop, so D = 8 keeps a link at one flit per cycle with one
-entry to spare.
+D follows from the credit round trip between two blocks of the row. A credit
+that the sender's allocator spends in cycle 0 puts the flit in the output
+register in cycle 2, in the receiver's input register in cycle 3 and at the
+head of its buffer in cycle 4. Draining at full rate, the receiver pops it in
+cycle 4 and grants the freed credit in the same cycle. The grant is in the
+receiver's credit register in cycle 5 and in the sender's in cycle 6, where
+the allocator spends it again. Six credits cover the loop, so D = 6 keeps a
+link at one flit per cycle. An engine or memory tile sends one cycle after it
+sees a credit, two cycles sooner than a block's allocator and output register,
+so its loop is five cycles with the grant one cycle after the pop (Links and
+flits). A tile's credit counters for its output ports hold D credits.
 
 Size
 ----
@@ -53,17 +58,29 @@ center    30,000         48,338            20,868      48,000
 row       under 1,000    2 (ties)          0           under 1,000
 ========= ============== ================= =========== =====================
 
-The register count explains most of the difference: the input buffers hold
-8 x 8 entries of about 160 bits in a tile, and the center's bridge holds
-7,000 bits of FIFO. At 68% utilization after the scan swap a tile is
-163.9 um wide and the center 200.2 um, so the row is 1,560 um long, about 18
-times its height, against about 14 in the requirements. The outline is not
-frozen yet.
+The register count explained most of the difference: the input buffers
+held 8 x 8 entries of 148 bits in a tile, and the center's bridge holds
+7,000 bits of FIFO. At 68% utilization after the scan swap a tile was
+163.9 um wide and the center 200.2 um, so the row was 1,560 um long, about 18
+times its height.
 
 The requirements' strip of about 14 times its height is taken to mean a row
 whose length rounds to 14 times the die height of 86.4 um, so at most 14.5
 times (1,252.8 um). The plan's 1,210 um (14.0 times) is the budget that the
-area recovery aims at (run record Area plan).
+area recovery aims at (run record Area plan). Three changes brought the
+blocks toward it: D = 6 with a credit granted in the cycle of a pop on the
+links between blocks, the two-cycle operand path and five result slots of
+the reduction unit at LANES = 2, and channels of 2.7 um.
+
+========= ================= =========== ============== ============
+level     synthesized (SS)  registers   width at 68%   release 1.0
+========= ================= =========== ============== ============
+tile      35,400            12,075      130.356 um     163.944 um
+center    43,193            18,034      173.556 um     200.232 um
+row       2 (ties)          0           1,243.404 um   1,560.384 um
+========= ================= =========== ============== ============
+
+The row is 14.4 times its height.
 
 Links and flits
 ---------------
@@ -88,7 +105,13 @@ block is out of reset, and links the credit state of the two sides:
   smaller of the channel's credit limit and D. Credits outstanding are the
   credits granted and not yet used plus the occupied entries of the channel's
   buffer (a flit in the input register or in route computation counts as
-  occupied).
+  occupied). On a link from another block of the row (the west and east
+  ports of a tile and every port of the center) an entry that the allocator
+  pops in a cycle, or a head that a join took on its arrival, counts as free
+  in that cycle, so the receiver can grant again at once. An entry that the
+  join check pops counts as free from the next cycle, because that pop comes
+  too late in the cycle for the credit register, and so does every entry of
+  a tile's engine and memory-tile ports.
 * When the far side's ``up`` falls, each side clears its credit state: the
   sender's counters go to zero, and the receiver forgets the credits that it
   had granted and that were not used. Flits already held in a receiver's
@@ -370,20 +393,28 @@ LANES  sum_valid rises in cycle     joins per cycle at most
 1      T + 10                       1/4
 ====== ============================ ==========================
 
-At LANES = 4 the four words of a join enter the lanes in T + 1. With fewer
-lanes the words of successive joins are queued in order and taken LANES at a
-time, across join boundaries. The first LANES words of a join taken by an
+At LANES = 4 the four words of a join enter the lanes in T + 1. At LANES = 2
+words 0 and 1 enter the lanes in T + 1 and words 2 and 3, held in registers
+of their own, in T + 2. join_ready is low in T + 1, so the unit takes at
+most one join in two cycles, which is the rate of its lanes. At LANES = 1
+and 3 the words of successive joins are queued in order and taken LANES at
+a time, across join boundaries. The first LANES words of a join taken by an
 idle unit enter the lanes in T + 1, and its last word ceil(4/LANES) - 1
 cycles later. The queue holds eight words besides those in the lanes, one
 join in each half, so join_ready is also low while more than four words
 would remain queued after the next cycle's pop.
 
-Every join holds one of eight result slots from the cycle it is taken until
-its sum leaves. join_ready is low in a cycle when eight joins were held at
-the end of the previous one. At LANES = 4 a join taken in cycle T leaves at
-the earliest in T + 7, so seven joins are held at full rate and the eighth
-slot keeps join_ready high while sums leave at once. While sum_ready is low
-the unit fills its slots and then stops taking joins, and no sum is lost.
+Every join holds a result slot from the cycle it is taken until its sum
+leaves, at the earliest in the cycle in which sum_valid rises (the table
+above). At full rate ceil(L x LANES / 4) joins are held, where L is that
+delay, and one slot more keeps join_ready high while sums leave at once. So
+the unit has 8 slots at LANES = 4, 7 at 3, 5 at 2 and 4 at 1. join_ready is
+low in a cycle when every slot was held at the end of the previous one. The
+unit keeps its full rate while each sum leaves within two cycles of
+sum_valid. A sum that waits three cycles in every sixteen lowers the rate at
+LANES = 2 from 0.5 to 0.44 joins a cycle.
+While sum_ready is low the unit fills its slots and then stops taking joins,
+and no sum is lost.
 
 Configuration
 -------------
@@ -465,7 +496,7 @@ die height     86.40 um (320 rows of 0.27 um), set by the array's row pitch
 block height   80.19 um (297 rows), tiles and center
 south margin   4.59 um (17 rows), clock tree, port buffers, repeaters, ties
 north margin   1.62 um (6 rows), north port buffers
-channels       5.40 um between blocks
+channels       2.70 um between blocks, the links and one pair of M7 straps
 end margins    2.70 um, no pins
 tile width     from 68% utilization after the scan swap
 ============== ================================================================
@@ -479,9 +510,9 @@ i + 1. North and south pins use M5.
 Center
 ~~~~~~
 
-The center is 200.232 um wide and 80.19 um tall. Its width is the one at
+The center is 173.556 um wide and 80.19 um tall. Its width is the one at
 which its cells, with every flop taken as its scan twin, fill 68% of the
-block (67.9% after the scan swap and the taps). The west and east links
+block (68.3% after the scan swap and the taps). The west and east links
 take their edges as a tile's do, rx pins in the lower half of the west edge
 and tx pins in its upper half, so that each link meets tile 3 and tile 4 at
 the heights of their pins. The NoC port lies in the middle of the south
@@ -640,7 +671,7 @@ scan              5 ps             0 ps
 Each minimum is the figure at FF, where it binds, because a constraint gives
 one number for both corners.
 
-Links between blocks are registered at both ends and cross a 5.4 um channel
+Links between blocks are registered at both ends and cross a 2.7 um channel
 without a buffer. The cycle less the setup uncertainty is 660 ps. The channel
 wire (5 ps) and the skew between the clock pins of adjacent blocks (20 ps)
 leave 635 ps, which is split evenly between the sender and the receiver.
@@ -1061,7 +1092,7 @@ links between the blocks and the lanes from those counts. A flit counted at a
 pin after it has passed an inner point may have passed that point before the
 window opened, so the count at the pin, less the most flits that can be held
 between the two points, is a lower bound for the inner point. Between a link's
-pins and the join or output behind them at most D = 8 flits are held, because
+pins and the join or output behind them at most D = 6 flits are held, because
 each holds one of that link's credits. The NoC ingress holds at most 20 flits
 (its input register, a FIFO of 8 beats and the beat register, two flits a
 beat) ahead of the center's buffer. The window opens and closes on core_clk

@@ -76,7 +76,13 @@ center area to give back            \-           2,468 (23%)  2,158 (20%)
 
 The budget shares the blocks' length in the ratio of release 1.0's widths.
 Area taken from one block can stand for area of the other at eight tiles to
-one center.
+one center. The widths above are not yet rounded to the 1.728 um step. On
+the step, with 5.4 um channels, a tile of a steps and a center of b steps
+(width plus channel) give a row of 1.728 (8a + b) um, since the two end
+margins make up one more channel. For 1,252.8 um, 8a + b must be at most
+725: for example a tile of at most 7,055 um2 (129.384 um) with a center of
+at most 9,222 um2 (169.128 um). Blocks that
+just meet the unrounded budget give a row of 1,258.0 um.
 
 Levers
 ------
@@ -125,9 +131,11 @@ once.
 
 Bridge FIFOs. The egress round trip is about 10.5 core cycles, so one
 channel at full rate needs about 11 credits, and the static credits of each
-channel need 22 entries or more. The banks' Gray pointers need a power of
-two, and two banks of 16 are the smallest that hold them. The ingress FIFO's
-8 beats cover the NoC side's round trip at one beat a cycle. Both stay.
+channel need 22 entries or more. Two banks of 12, with a cyclic Gray code of
+even length, would save about 436 um2 of the center, but the rate at 12
+credits a channel would have to be measured first. This lever is not taken
+in release 2.0. The ingress FIFO's 8 beats cover the NoC side's round trip
+at one beat a cycle, and it stays.
 
 Synthesis. The tile's estimate misses its clock by 41 ps at 79704d6, so
 synthesis sizes up the paths that layout closes. Higher effort is judged
