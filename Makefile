@@ -136,7 +136,30 @@ credit-check-fault:
 	@$(call credit_check,$(CREDIT_DIR)/fault,$(CREDIT_DIR)/fault/link_input.sv)
 	@grep -q "^CREDIT CHECK FAIL" $(CREDIT_DIR)/fault/check.log
 
-.PHONY: credit-check credit-check-fault
+# the chip NoC into the center on the forward channel alone, at the core
+# clock's period and at the NoC clock's, and once with the NoC port's grant
+# a cycle after the pop
+ingress_check = verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module center_ingress_tb --timescale 1ps/1ps \
+	-Mdir $(1)/obj -o check -v $(ASAP7_CELL_MODELS) $(2) checks/credit/center_ingress_tb.sv > $(1)/build.log 2>&1 \
+	|| { tail -n 20 $(1)/build.log; exit 1; }; \
+	for period in 680 1000; do \
+		$(1)/obj/check +core_period_ps=$$period > $(1)/check_$$period.log 2>&1; grep -h "^channel\|CHECK" $(1)/check_$$period.log; \
+	done
+
+ingress-check:
+	@mkdir -p $(CREDIT_DIR)/ingress
+	@$(call ingress_check,$(CREDIT_DIR)/ingress,$(RTL_SOURCES))
+	@for period in 680 1000; do grep -qx "INGRESS CHECK PASS" $(CREDIT_DIR)/ingress/check_$$period.log || exit 1; done
+
+ingress-check-fault:
+	@mkdir -p $(CREDIT_DIR)/ingress-fault
+	sed 's/if (CENTER || port == PORT_WEST || port == PORT_EAST) begin : g_early/if (port == PORT_WEST || port == PORT_EAST) begin : g_early/' \
+		rtl/switch/switch_core.sv > $(CREDIT_DIR)/ingress-fault/switch_core.sv
+	! cmp -s rtl/switch/switch_core.sv $(CREDIT_DIR)/ingress-fault/switch_core.sv
+	@$(call ingress_check,$(CREDIT_DIR)/ingress-fault,$(filter-out rtl/switch/switch_core.sv,$(RTL_SOURCES)) $(CREDIT_DIR)/ingress-fault/switch_core.sv)
+	@grep -qx "INGRESS CHECK FAIL" $(CREDIT_DIR)/ingress-fault/check_680.log
+
+.PHONY: credit-check credit-check-fault ingress-check ingress-check-fault
 
 # protocol models
 model:
@@ -180,7 +203,7 @@ ci-early-row: $(tile_VIEWS) $(center_VIEWS)
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim bench-mutants credit-check ci-function ci-flow equiv ci-early
+ci: lint-synth bench-sim bench-mutants credit-check ingress-check ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: area-report ci ci-function ci-flow ci-early
@@ -194,7 +217,7 @@ FORCE:
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
-OWN_CHECKS := credit-check scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
+OWN_CHECKS := credit-check ingress-check scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures, and SIGNOFF_FLAGS=--release holds every level to the release
 # bars against that record

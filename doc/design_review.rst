@@ -171,8 +171,8 @@ released tile.
    * - A4
      - With the center's NoC port on the late grant the ingress on one channel falls to 86%, and every released bench run still passes, since the virus splits the NoC input over both channels.
      - medium
-     - None needed: every center port has the early grant, and the NoC ingress ran at 600 of 600 flits on each channel for five seeds at core periods of 0.68 and 1.0 ns in the review's run.
-     - That run is not committed, and no committed run measures a single-channel NoC ingress rate (a known weakness).
+     - None needed: every center port has the early grant. The review's run measured 600 of 600 flits on each channel for five seeds at core periods of 0.68 and 1.0 ns.
+     - make ingress-check: the chip NoC into the center on the forward channel alone, toward the west link, 3,000 flits in 3,000 cycles at core periods of 0.68 and 1.0 ns. make ingress-check-fault gives 2,571 (86%) with the NoC port's grant a cycle after the pop. The reduction channel's loop is the same logic and is not run alone.
    * - A5
      - With five result slots, a sum held back three cycles in every sixteen costs a join for good: 0.438 joins a cycle against 0.500 with eight.
      - medium

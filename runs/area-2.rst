@@ -75,4 +75,8 @@ The early grant and six entries take 182 um off the row, but not enough:
 the row stays 16 times its height. The slack at global route is 25 to 50 ps
 worse than release 1.0's, on the ST path, which detailed routing and the ECO
 recovered in every earlier layout. The change is carried, and attempt 3
-adds to it. No run of this attempt alone went past global route.
+adds to it. No run of this attempt alone went past global route. Before it
+was committed (dbede2d), the review of the area plan took the join check's
+pops out of the early grant, since they arrive too late for the port's
+credit register (Design review, A1), and sized a tile's credit counters at
+D (A9).

@@ -79,6 +79,27 @@ center  clock    d530772 (15)   +15.2   0          +10.0    \-       \-    77.4%
 center  detail   d530772 (15)   +5.3    0          +9.4     35       0     78.1%       layout-6
 center  eco      d530772 (15)   +10.0   0          +9.6     \-       0     78.1%       layout-6
 row     route    d530772 (15)   +10.8   0          +74.3    0        0     \-          layout-6
+tile    place    c825e2e (16)   -55.4   -4.358     (2)      \-       \-    72.8%       area-1
+tile    route    c825e2e (16)   -4.8    -0.035     +9.5     4        \-    80.0%       area-1
+center  place    c825e2e (16)   -144.6  -162.886   (2)      \-       \-    73.8%       area-1
+center  route    c825e2e (16)   +5.3    0          +4.8     35       \-    78.1%       area-1
+tile    place    c825e2e (17)   -83.4   -16.182    (2)      \-       \-    73.0%       area-1
+tile    route    c825e2e (17)   -4.3    -0.011     +8.0     3        \-    80.0%       area-1
+center  place    c825e2e (17)   -71.7   -46.408    (2)      \-       \-    74.1%       area-1
+center  route    c825e2e (17)   +9.8    0          +4.7     24       \-    80.0%       area-1
+tile    place    c825e2e (18)   -73.3   -7.359     (2)      \-       \-    72.1%       area-2
+tile    route    c825e2e (18)   -29.6   -1.510     +7.9     3        \-    78.9%       area-2
+center  place    c825e2e (18)   -86.7   -73.811    (2)      \-       \-    71.8%       area-2
+center  route    c825e2e (18)   -46.2   -2.116     +6.1     17       \-    78.0%       area-2
+tile    place    dc112a6 (19)   -40.2   -4.355     (2)      \-       \-    72.9%       area-3
+tile    route    dc112a6 (19)   -4.5    -0.014     +8.6     3        \-    81.0%       area-3
+tile    detail   dc112a6 (19)   +2.1    0          +8.1     3        0     81.0%       area-3
+tile    eco      dc112a6 (19)   +11.1   0          +9.4     \-       0     81.0%       area-3
+center  place    dc112a6 (19)   -78.6   -5.279     (2)      \-       \-    73.5%       area-3
+center  route    dc112a6 (19)   +1.6    0          +3.9     6        \-    77.6%       area-3
+center  detail   dc112a6 (19)   +14.9   0          +9.4     6        0     77.6%       area-3
+center  eco      dc112a6 (19)   +14.9   0          +9.4     \-       0     77.6%       area-3
+row     route    dc112a6 (19)   +59.5   0          +74.2    0        0     \-          area-3
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -135,6 +156,23 @@ gave the same figures in every row. A first whole run at cc206f5 applied
 the tile's 20 ps repair margin at placement too, reached -9.9 ps after the
 tile's ECO and was stopped before sign-off (Whole run of layout-6).
 
+(16) The flow of c825e2e on the RTL of release 1.0, run again in this pass
+as the reference for the area attempts, at 4 threads.
+
+(17) Area attempt 1: c825e2e with D = 7, in a scratch copy, at 3 threads.
+Not carried.
+
+(18) Area attempt 2: c825e2e with the early grant on every port that faces
+a block, the join check's pops included, and D = 6, in a scratch copy, at 4
+threads. Commit dbede2d carries it without the join check's pops (review
+A1) and with a tile's credit counters sized at D.
+
+(19) Area attempt 3: attempt 2 with the operand pair, five result slots and
+2.7 um channels, in a scratch copy of dc112a6, at 4 threads (8 for the
+row). Its result slots were read through an index. The committed RTL
+(dbede2d to 2c236c1) synthesizes to about 20 um2 less in each block, at
+the same widths.
+
 Records
 -------
 
@@ -174,4 +212,10 @@ hotspots.rst                 the order of the hot-spot fixes and each level's dr
 mutants.rst                  five testbench runs for the surviving mutants; four
                              survivors open
 layout-6.rst                 the whole run of release 1.0 and the release runs
+area-plan.rst                the area that each block gives back for a row of about 14
+                             times its height, and the levers
+area-1.rst                   D = 7 alone: 17.0 times, not carried
+area-2.rst                   the early grant on the links between blocks and D = 6
+area-3.rst                   the operand pair, five result slots and 2.7 um channels:
+                             14.4 times
 ============================ ===========================================================
