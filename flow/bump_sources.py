@@ -23,6 +23,7 @@ def setting(name):
 first_column = setting("bump_first_column")[0]
 pitch = setting("bump_pitch")[0]
 offsets = setting("bump_feed_offsets")
+pad = setting("bump_pad")[0]
 rows = setting("bump_rows")
 
 text = open(arguments.def_file, encoding="utf-8").read()
@@ -33,7 +34,7 @@ width = (int(area.group(3)) - int(area.group(1))) / units
 # both bumps of a column are on one net, and the nets alternate by column
 points = {"VDD": [], "VSS": []}
 column = 0
-while first_column + column * pitch < width:
+while first_column + column * pitch + pad / 2 <= width:
     x = first_column + column * pitch
     net = "VDD" if column % 2 == 0 else "VSS"
     for y in rows:

@@ -8,8 +8,10 @@ set row_blocks {u_tile_0 u_tile_1 u_tile_2 u_tile_3 u_center u_tile_4 u_tile_5 u
 set row_rows 320
 set port_buffer_reach 5.0
 
-# bump rows of the package, each column's two bumps on one net
+# bump rows of the package, each column's two bumps on one net. A column
+# has bumps only where their whole pad lies over the die.
 set bump_rows {18.2 68.2}
+set bump_pad 16.0
 
 # ports that reach several blocks enter beside the center's own pin
 set shared_ports {core_clk noc_clk core_rst_n noc_rst_n scan_en}
