@@ -92,18 +92,19 @@ bench:
 	done < $(BENCH_DIR)/runs.txt; \
 	exit $$failed
 
-# runs for mutants that survived the sign-off list, which the sign-off
-# command's design check caps at 12 runs
-MUTANT_RUNS := counters egress arbitration arbitration_links arbitration_reset
+# runs of the row testbench outside the row's sign-off list, which the
+# sign-off command's design check caps at 12 runs
+EXTRA_RUNS := test=routing,seed=2 test=reduction,seed=3 test=reset,seed=4 test=egress test=arbitration_reset
 
-bench-mutants: bench
+bench-extra: bench
 	@period=$(call bench_field,["clocks"][0]["period_ns"]); failed=0; \
-	for run in $(MUTANT_RUNS); do \
-		$(BENCH_DIR)/obj/bench +test=$$run +period_ns=$$period > "$(BENCH_DIR)/test=$$run.log" 2>&1; \
-		if [ "$$(grep -v '^- ' "$(BENCH_DIR)/test=$$run.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/test=$$run.log"; then \
-			echo "pass  +test=$$run"; \
+	for run in $(EXTRA_RUNS); do \
+		plusargs=$$(echo "+$$run" | sed 's/,/ +/g'); \
+		$(BENCH_DIR)/obj/bench $$plusargs +period_ns=$$period > "$(BENCH_DIR)/$$run.log" 2>&1; \
+		if [ "$$(grep -v '^- ' "$(BENCH_DIR)/$$run.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(BENCH_DIR)/$$run.log"; then \
+			echo "pass  $$plusargs"; \
 		else \
-			echo "FAIL  +test=$$run"; failed=1; \
+			echo "FAIL  $$plusargs"; failed=1; \
 		fi; \
 	done; \
 	exit $$failed
@@ -203,7 +204,7 @@ ci-early-row: $(tile_VIEWS) $(center_VIEWS)
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim bench-mutants credit-check ingress-check ci-function ci-flow equiv ci-early
+ci: lint-synth bench-sim bench-extra credit-check ingress-check ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: area-report ci ci-function ci-flow ci-early
@@ -213,7 +214,7 @@ clean-synth:
 
 FORCE:
 
-.PHONY: synth synth-tile synth-center synth-row lint bench bench-mutants bench-fault model model-faults clean-synth FORCE
+.PHONY: synth synth-tile synth-center synth-row lint bench bench-extra bench-fault model model-faults clean-synth FORCE
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
