@@ -127,3 +127,64 @@ row    27 of 30 (27 in L5)     17 of 20 (15 in L5)
 
 The release run of layout-6, without the new runs in the lists, gives the
 sign-off figures of L5 again (Whole run of layout-6).
+
+Release 2.0
+-----------
+
+The area recovery changed link_input, switch_core and reduction_unit, and
+the command draws its mutants from each expression's text, so part of the
+draw moved. With the sign-off lists of release 1.0 the tile caught 25 of 30
+(the bar is 26) in a CI rehearsal at ff26d4e. The second seeds of routing,
+reduction and reset then left the lists for three of the runs above, chosen
+by level from the runs that answer the release 1.0 survivors, and
+``make bench-extra`` runs the five runs that are in no list. Each list was
+judged alone with ``signoff run --only design,bench,coverage,mutants`` on
+the RTL of 39408c7:
+
+====== ========================================= ============ ============
+level  runs in place of the second seeds         all          control
+====== ========================================= ============ ============
+tile   arbitration, counters, arbitration_links  27 of 30     17 of 20
+center arbitration, arbitration_links, egress    26 of 30     18 of 20
+row    arbitration, counters, arbitration_links  27 of 30     15 of 20
+====== ========================================= ============ ============
+
+The center with counters in place of egress also caught 26 of 30, and 17
+of 20 in control logic. Survivors of these draws:
+
+====== ===== ================================================ ============================================================
+level  #     mutant                                           status
+====== ===== ================================================ ============================================================
+tile   0     bit 5 of the south forward buffer's sent head    open, not analyzed
+             stuck at 0
+tile   2     config_source of port 1                          unreachable, as tile 2 of release 1.0
+tile   26    a constant bit of the priority order             as tile 27 of release 1.0, which arbitration_reset caught,
+                                                              a run in no list; not run again
+tile   95    load_valid stuck at 1 in the link output         open, as tile 96 of release 1.0
+tile   104   pointer[6] stuck at 0 in the priority order      unreachable, as tile 104 of release 1.0
+tile   106   a reservation-order term                         open, as tile 108 of release 1.0
+center 2     a reservation-order term                         open, as center 2 of release 1.0
+center 9     the consumed-head term of group_busy inverted    open, not analyzed
+center 14    bit 14 of a join head stuck at 0                 unreachable, as center 15 of release 1.0
+center 26    the root bit of the reduction buffer's next      open, not analyzed
+             route stuck at 1
+center 95    load_valid stuck at 1 in the link output         open, as center 95 of release 1.0
+center 103   pointer[3] stuck at 0 in the priority order      unreachable, as center 102 of release 1.0
+row    6     the test enable of the operand pair's gate       shows only in scan shift, which no functional run drives
+             stuck at 0
+row    19    a constant bit in the egress credit count        open, not analyzed
+row    34    a constant bit of the priority order             as tile 27 of release 1.0, which arbitration_reset caught,
+                                                              a run in no list; not run again
+row    91    a reservation-order term                         open, as row 91 of release 1.0
+row    100   unpaid stuck at 0 in the egress credits          unreachable, as row 100 of release 1.0
+row    101   pointer[0] stuck at 1 in the priority order      unreachable, as row 101 of release 1.0
+row    103   the pop select of the early grant inverted       caught by make credit-check ("channel 1 granted with 6
+                                                              outstanding, 0 popped, limit 6"), which the command does
+                                                              not run
+row    106   pointer[2] stuck at 1 in the priority order      as row 105 of release 1.0, which arbitration_reset caught,
+                                                              a run in no list; not run again
+====== ===== ================================================ ============================================================
+
+"Open, not analyzed" marks a survivor that was neither answered by a run
+nor shown to be unreachable. The testbench is fixed for release 2.0, so no
+run was added for them.
