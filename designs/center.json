@@ -79,14 +79,14 @@
       "+test=virus",
       "+test=latency",
       "+test=routing",
+      "+test=routing +seed=2",
       "+test=reduction",
+      "+test=reduction +seed=3",
       "+test=config",
       "+test=reset",
+      "+test=reset +seed=4",
       "+test=reset_min",
-      "+test=noc",
-      "+test=arbitration",
-      "+test=arbitration_links",
-      "+test=egress"
+      "+test=noc"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_center"

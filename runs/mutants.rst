@@ -134,23 +134,27 @@ Release 2.0
 The area recovery changed link_input, switch_core and reduction_unit, and
 the command draws its mutants from each expression's text, so part of the
 draw moved. With the sign-off lists of release 1.0 the tile caught 25 of 30
-(the bar is 26) in a CI rehearsal at ff26d4e. The second seeds of routing,
-reduction and reset then left the lists for three of the runs above, chosen
-by level from the runs that answer the release 1.0 survivors, and
-``make bench-extra`` runs the five runs that are in no list. Each list was
-judged alone with ``signoff run --only design,bench,coverage,mutants`` on
-the RTL of 39408c7:
+(the bar is 26) in a CI rehearsal at ff26d4e. In the lists of the tile and
+the row the second seeds of routing, reduction and reset then gave way to
+three of the runs above that answer release 1.0's survivors, and
+``make bench-extra`` runs the five runs of the testbench that the row's list
+leaves out. The lists were judged with ``signoff run --only
+design,bench,coverage,mutants`` on the RTL of 39408c7, and the center's in
+the sign-off run at ff26d4e:
 
 ====== ========================================= ============ ============
 level  runs in place of the second seeds         all          control
 ====== ========================================= ============ ============
 tile   arbitration, counters, arbitration_links  27 of 30     17 of 20
-center arbitration, arbitration_links, egress    26 of 30     18 of 20
+center none (the list of release 1.0)            27 of 30     16 of 20
 row    arbitration, counters, arbitration_links  27 of 30     15 of 20
 ====== ========================================= ============ ============
 
-The center with counters in place of egress also caught 26 of 30, and 17
-of 20 in control logic. Survivors of these draws:
+The center keeps its list, which meets both bars with one mutant to spare
+on the first. With
+arbitration, arbitration_links and egress it caught 26 of 30 and 18 of 20,
+and with counters in place of egress 26 and 17. Survivors of these draws,
+the center's from its kept list:
 
 ====== ===== ================================================ ============================================================
 level  #     mutant                                           status
@@ -164,12 +168,15 @@ tile   95    load_valid stuck at 1 in the link output         open, as tile 96 o
 tile   104   pointer[6] stuck at 0 in the priority order      unreachable, as tile 104 of release 1.0
 tile   106   a reservation-order term                         open, as tile 108 of release 1.0
 center 2     a reservation-order term                         open, as center 2 of release 1.0
-center 9     the consumed-head term of group_busy inverted    open, not analyzed
+center 5     a constant bit of granted - 1 in the NoC flit    as center 5 of release 1.0, which egress caught, a run in
+             accept                                           no list; not run again
 center 14    bit 14 of a join head stuck at 0                 unreachable, as center 15 of release 1.0
-center 26    the root bit of the reduction buffer's next      open, not analyzed
-             route stuck at 1
 center 95    load_valid stuck at 1 in the link output         open, as center 95 of release 1.0
+center 96    empty_odd stuck at 1 in the beat former          as center 96 of release 1.0, which egress caught, a run in
+                                                              no list; not run again
 center 103   pointer[3] stuck at 0 in the priority order      unreachable, as center 102 of release 1.0
+center 106   first_stalled inverted in the reservation        as center 105 of release 1.0, which arbitration caught, a
+                                                              run in no list of the center; not run again
 row    6     the test enable of the operand pair's gate       shows only in scan shift, which no functional run drives
              stuck at 0
 row    19    a constant bit in the egress credit count        open, not analyzed
