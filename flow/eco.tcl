@@ -58,6 +58,19 @@ foreach end [find_timing_paths -path_delay max -slack_max $eco_swap_margin -grou
 puts "eco: $swapped registers on missing paths to a faster threshold"
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# setup of a block whose outer link the row ties off
+if {[info exists tied_link_inputs]} {
+  foreach inputs $tied_link_inputs {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports $inputs]
+    puts [format "eco: setup %.1f ps with %s tied" [sta::worst_slack -max] $inputs]
+    repair_timing -setup -setup_margin $eco_setup_margin
+    puts [format "eco: setup %.1f ps with %s tied, after repair" [sta::worst_slack -max] $inputs]
+    unset_case_analysis [get_ports $inputs]
+    unset_case_analysis [get_ports scan_en]
+  }
+}
 set_dont_use $hold_dont_use
 # Pads only the ends that miss the margin. Padding every end that met hold
 # narrowly put 1,008 cells into the routed center, and one of them on a NoC

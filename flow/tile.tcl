@@ -24,3 +24,10 @@ set south_pin_pitch 0
 # left the crossbar 9.9 ps short after the ECO.
 set place_setup_margin 5.0
 set setup_margin 20.0
+
+# The row ties off the west link of tile 0 and the east link of tile 7. In
+# function mode the input registers of such a link then hold constants,
+# which select slower arcs of the cells behind them: tile 0 read 31 ps worse
+# in the row than alone after the area recovery. The ECO repairs setup once
+# more with each of these links held at 0.
+set tied_link_inputs {west_rx_* east_rx_*}
