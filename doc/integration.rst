@@ -2,7 +2,7 @@ Nipawin-NOC integration notes
 =============================
 
 The switch row (``switch_row``) is handed to chip integration as a hard
-macro 1,560.384 um long and 86.4 um tall, placed between an engine row to
+macro 1,243.404 um long and 86.4 um tall, placed between an engine row to
 the north and a memory-tile row to the south. Eight switch tiles and the
 center sit in one line inside it, with the row's port buffers, clock tree
 and repeaters in the margins above and below them. The structure and the
@@ -11,13 +11,9 @@ specification, and the ports, protocols and reset outcomes in the
 Nipawin-NOC interface description.
 
 Figures taken from a layout change when the layout is rebuilt. They are
-kept in the tables below, and each table names the run and the report that
-it comes from. The figures of the Supply section are from layout-6, the
-release run at commit 79704d6 (Whole run of layout-6). The others are from
-layout-5, the whole run at commit ffe6968 (Whole run of layout-5). Layout-6
-moved clock buffers inside the blocks and added M9 straps to the row, and
-kept every pin where it was: ``make handoff`` found the pin orders
-unchanged.
+kept in the tables below, and each table names the report that it comes
+from. Every figure is from layout-7, the release run of release 2.0 (Whole
+run of layout-7).
 
 Views
 -----
@@ -58,22 +54,23 @@ west edges carry no pins. Its height is the array's row pitch, and its
 margins and channels are given in the specification (Floorplan). The row
 routes signals on M2 to M7, and M8 and M9 carry power only.
 
-Outline and blocks, layout-5 (``build/layout/row/final.def``). All blocks
-span y = 4.59 um to 84.78 um.
+Outline and blocks, layout-7 (``build/layout/row/final.def``). All blocks
+span y = 4.59 um to 84.78 um, and the channels between them are 2.7 um
+wide.
 
 =========== ============ ============ ==========================
 instance    x from, um   x to, um     size, um
 =========== ============ ============ ==========================
-u_tile_0    2.700        166.644      163.944 by 80.19
-u_tile_1    172.044      335.988      163.944 by 80.19
-u_tile_2    341.388      505.332      163.944 by 80.19
-u_tile_3    510.732      674.676      163.944 by 80.19
-u_center    680.076      880.308      200.232 by 80.19
-u_tile_4    885.708      1,049.652    163.944 by 80.19
-u_tile_5    1,055.052    1,218.996    163.944 by 80.19
-u_tile_6    1,224.396    1,388.340    163.944 by 80.19
-u_tile_7    1,393.740    1,557.684    163.944 by 80.19
-row         0            1,560.384    1,560.384 by 86.4 (134,817 um2)
+u_tile_0    2.700        133.056      130.356 by 80.19
+u_tile_1    135.756      266.112      130.356 by 80.19
+u_tile_2    268.812      399.168      130.356 by 80.19
+u_tile_3    401.868      532.224      130.356 by 80.19
+u_center    534.924      708.480      173.556 by 80.19
+u_tile_4    711.180      841.536      130.356 by 80.19
+u_tile_5    844.236      974.592      130.356 by 80.19
+u_tile_6    977.292      1,107.648    130.356 by 80.19
+u_tile_7    1,110.348    1,240.704    130.356 by 80.19
+row         0            1,243.404    1,243.404 by 86.4 (107,430 um2)
 =========== ============ ============ ==========================
 
 Pin orders
@@ -111,10 +108,10 @@ The row's ports are on M5, and each lies at the x of the block pin that it
 serves, so the north and south ports of each tile follow the order of that
 tile's pins. The ports that reach several blocks (core_clk, noc_clk,
 core_rst_n, noc_rst_n and scan_en) enter beside the center's pins in the
-middle of the south edge. In layout-5 the NoC pins run from x = 737.724 um
-(``noc_rx_*``) to 822.540 um (``noc_tx_*``), with core_clk at 780.060 um and
-noc_clk at 780.204 um between them, core_rst_n at 736.860 um and noc_rst_n
-at 822.684 um.
+middle of the south edge. In layout-7 the NoC pins run from x = 579.228 um
+(``noc_rx_*``) to 664.044 um (``noc_tx_*``), with core_clk at 621.564 um and
+noc_clk at 621.708 um between them, core_rst_n at 578.364 um and noc_rst_n
+at 664.188 um.
 
 Clocks
 ------
@@ -135,39 +132,38 @@ noc_clk enters beside core_clk and drives the center's noc_clk pin through a
 single BUFx12f buffer in the margin.
 
 Arrival at the block clock pins, from the clock ports, with extracted wires
-and without derates. The pin figures of core_clk are from layout-5
-(``build/layout/row/route/skew_ss.rpt`` and ``skew_ff.rpt``), and those of
-noc_clk from the flat timing of layout-5 (``build/checks/flat/func_ss.rpt``
-and ``func_ff.rpt``).
+and without derates. The pin figures of core_clk are from
+``build/layout/row/route/skew_ss.rpt`` and ``skew_ff.rpt``, and those of
+noc_clk from the flat timing (``build/checks/flat/func_ss.rpt`` and
+``func_ff.rpt``).
 
 ========================= ==================== ====================
 figure                    SS                   FF
 ========================= ==================== ====================
-core_clk at the nine pins 294.1 to 297.1 ps    188.4 to 193.8 ps
-skew across the nine pins 3.0 ps               5.4 ps
-slew at the nine pins     18.2 to 21.0 ps      11.8 to 13.9 ps
-noc_clk at u_center       30.3 ps              18.0 ps
+core_clk at the nine pins 265.4 to 268.5 ps    168.6 to 171.4 ps
+skew across the nine pins 3.1 ps               2.9 ps
+slew at the nine pins     17.5 to 20.3 ps      11.5 to 13.3 ps
+noc_clk at u_center       28.9 ps              16.9 ps
 ========================= ==================== ====================
 
 Arrival at the registers inside the blocks, from the clock ports, in the flat
-timing of layout-5 (``build/checks/flat/func_ss.rpt`` and
-``func_ff.rpt``), without derates. The tile rows give the range over the
-eight tiles.
+timing (``build/checks/flat/func_ss.rpt`` and ``func_ff.rpt``), without
+derates. The tile rows give the range over the eight tiles.
 
 ===================== ====================== ======================
 registers             SS, min to max (mean)  FF, min to max (mean)
 ===================== ====================== ======================
-tile, core_clk        450.7 to 550.2 ps      281.2 to 338.8 ps
-                      (524.0 to 526.5 ps)    (322.0 to 325.0 ps)
-center, core_clk      441.4 to 538.5 ps      285.6 to 340.2 ps
-                      (517.1 ps)             (323.8 ps)
-center, noc_clk       207.7 to 225.3 ps      116.2 to 132.3 ps
-                      (214.2 ps)             (122.7 ps)
+tile, core_clk        415.6 to 503.4 ps      258.8 to 301.6 ps
+                      (467.3 to 469.0 ps)    (285.2 to 287.0 ps)
+center, core_clk      397.3 to 516.9 ps      248.2 to 314.2 ps
+                      (483.8 ps)             (298.1 ps)
+center, noc_clk       201.8 to 227.7 ps      113.1 to 138.1 ps
+                      (211.3 ps)             (121.0 ps)
 ===================== ====================== ======================
 
-The mean arrivals of adjacent blocks differ by at most 9.1 ps at SS and
-1.8 ps at FF in the same run, against the 20 ps that the link budgets
-allow.
+The mean arrivals of adjacent blocks differ by at most 16.4 ps at SS and
+12.9 ps at FF in the same run (the center against tiles 3 and 4), against
+the 20 ps that the link budgets allow.
 
 The row's port budgets count from the clock pin of the block that the port
 serves, not from the core_clk port. A neighbor's launch or capture
@@ -184,10 +180,9 @@ center's pins. Each reaches its blocks' reset pins through port buffers and
 repeaters only (core_rst_n all nine blocks, noc_rst_n the center), and each
 block synchronizes it. The row's constraints bound each path to 680 ps from
 its port with no hold check, and the blocks' timing models carry the reset
-synchronizers' recovery checks at those pins. In the flat timing of
-layout-5, core_rst_n reaches the synchronizer of u_tile_7, the farthest,
-with 84.3 ps to spare at SS in shift mode
-(``build/checks/flat/shift_ss.rpt``).
+synchronizers' recovery checks at those pins. In the flat timing,
+core_rst_n reaches the synchronizer of u_tile_7, the farthest, with
+202.7 ps to spare at SS in shift mode (``build/checks/flat/shift_ss.rpt``).
 
 The chip must keep to these rules:
 
@@ -220,7 +215,8 @@ in ``signoff/row_bumps.toml``, which ``make bump-sources`` generates from it.
 =============== ===============================================================
 item            value
 =============== ===============================================================
-bump columns    from x = 12.5 um every 25 um, 62 columns over the row
+bump columns    from x = 12.5 um every 25 um wherever a bump's 16 um pad lies
+                over the die, 49 columns over the row
 bump rows       y = 18.2 um and 68.2 um
 nets            columns alternate VDD (the first) and VSS, both bumps of a
                 column on one net, so each rail's bumps are 50 um apart
@@ -239,8 +235,8 @@ blocks          M7 strap pairs every 5.4 um, joined to the row's M8 through
 =============== ===============================================================
 
 The row's supply pins are its M9 straps, which the chip's bumps land on:
-125 VDD and 124 VSS straps in layout-6. The blocks' supply pins are their
-M7 straps (31 VDD and 30 VSS shapes in the tile, 37 and 37 in the center).
+101 VDD and 99 VSS straps in layout-7. The blocks' supply pins are their
+M7 straps (25 VDD and 25 VSS shapes in the tile, 33 and 33 in the center).
 The abstracts give no other supply pin.
 
 Each level's share of the static drop at the power-virus power is a locked
@@ -248,23 +244,23 @@ limit of its sign-off configuration. The shares add up to 2.4% of the
 supply at the virus power, which is 3% at 1.25 times that power, so no part
 of the limit is left for the bumps, the package or the chip above the bump
 feed points. Sign-off feeds each block at its M7 pins and the row at nine
-points of each bump (558 points a net) as ideal sources.
+points of each bump (450 points for VDD and 432 for VSS) as ideal sources.
 
-Static drop at the virus power, layout-6 (``build/signoff/LEVEL/report.json``).
+Static drop at the virus power (``build/signoff/LEVEL/report.json``).
 The figures are percent of the 0.70 V supply of the typical corner, at which
 sign-off computes power.
 
 ======== ====== ============ ================= =================
 level    share  power        VDD               VSS
 ======== ====== ============ ================= =================
-tile     0.5%   38.72 mW     0.286% (2.00 mV)  0.345% (2.42 mV)
-center   0.5%   42.94 mW     0.356% (2.49 mV)  0.351% (2.46 mV)
-row      1.9%   358.40 mW    0.979% (6.85 mV)  1.113% (7.79 mV)
+tile     0.5%   35.09 mW     0.328% (2.29 mV)  0.353% (2.47 mV)
+center   0.5%   38.44 mW     0.394% (2.76 mV)  0.365% (2.56 mV)
+row      1.9%   324.83 mW    1.125% (7.87 mV)  1.350% (9.45 mV)
 ======== ====== ============ ================= =================
 
-Rail by rail, the drops of a block and of the row add up to at most 1.46%
-(tile and row, VSS, and center and row, VSS), against 2.4%, and to 1.83% at
-1.25 times the virus power, against 3%. The row's power counts each block
+Rail by rail, the drops of a block and of the row add up to at most 1.72%
+(center and row, VSS), against 2.4%, and to 2.15% at 1.25 times the virus
+power, against 3%. The row's power counts each block
 with the power of its own run.
 
 Port budgets and timing
@@ -292,28 +288,26 @@ Three runs time the ports:
 * The sign-off command on the row (``signoff/row.toml``) times it in func
   and shift mode at SS, TT and FF, with the row's extracted parasitics and
   the blocks' timing models of each corner. Its worst setup slack is
-  +24.0 ps (func, SS) and its worst hold slack +24.2 ps (func, FF), in
-  layout-5.
+  +60.7 ps (func, SS) and its worst hold slack +28.5 ps (func, FF).
 * Flat timing (``make flat-timing``) times the row with the netlist and
   parasitics of all blocks, in func and shift mode at SS and FF. It was not
   run at TT.
 * The sign-off command on each block times the block's budgets of the
   specification, in both modes at SS, TT and FF.
 
-Worst slack on the port paths in the flat timing of layout-5
+Worst slack on the port paths in the flat timing
 (``build/checks/flat/func_ss.rpt`` and ``func_ff.rpt``, func mode):
 
 =============== ============== ============== ============== ==============
 paths           setup, SS      hold, SS       setup, FF      hold, FF
 =============== ============== ============== ============== ==============
-from the ports  +8.6 ps        +76.0 ps       +210.5 ps      +34.8 ps
-to the ports    +51.3 ps       +225.5 ps      +177.6 ps      +131.8 ps
+from the ports  +37.0 ps       +89.3 ps       +230.9 ps      +36.7 ps
+to the ports    +57.9 ps       +217.8 ps      +177.1 ps      +129.6 ps
 =============== ============== ============== ============== ==============
 
 At SS the worst setup path from the ports runs from noc_tx_tready into the
-center's egress beat registers, and the worst hold path from noc_rx_tdata
-into the center's ingress input registers. The other worst paths start or
-end at south ports.
+center's egress beat registers. The other worst paths start or end at
+south ports.
 
 Scan
 ----
@@ -322,26 +316,27 @@ The row has 37 chains. Shift mode holds scan_en high and runs both clocks
 at 10 ns (100 MHz). No chain mixes clocks, and the scan ports of each chain
 lie on the south edge beside the clock pin of its block. The chains below
 were traced through the routed netlists by the scan shift check of
-layout-5 (``build/checks/scan/row/trace.json``). An inverting chain
+layout-7 (``build/checks/scan/row/trace.json``). An inverting chain
 returns the complement of what was shifted in.
 
 =============== ================= ========== ================ ==========
 chains          block             clock      flops a chain    inverting
 =============== ================= ========== ================ ==========
-4i to 4i+3      u_tile_i          core_clk   3,890            no
-32              u_center          core_clk   4,468            no
-33 to 35        u_center          core_clk   4,469            yes
+4i to 4i+2      u_tile_i          core_clk   3,014            no
+4i+3            u_tile_i          core_clk   3,015            yes
+32              u_center          core_clk   3,755            yes
+33 to 35        u_center          core_clk   3,756            no
 36              u_center          noc_clk    2,972            no
 =============== ================= ========== ================ ==========
 
-The chains hold 145,327 flops, and the longest takes 44.69 us to load at
+The chains hold 114,451 flops, and the longest takes 37.56 us to load at
 100 MHz. ``make scan-shift`` shifts a pattern through each chain of the
 final netlists without cell delays, with the resets held and then released,
 and compares each chain's length and polarity with the trace. The scan
 ports are timed in shift mode against the scan budget of the specification
 (Timing budgets), and for hold only in func mode. In shift mode the
-sign-off command gives a worst setup slack of +589.2 ps (tile), +235.1 ps
-(center) and +317.0 ps (row) at SS, layout-5.
+sign-off command gives a worst setup slack of +7,480.8 ps (tile), +229.4 ps
+(center) and +7,516.1 ps (row) at SS.
 
 The chip NoC port
 -----------------
@@ -382,34 +377,32 @@ command runs it on each level's final netlist and takes the power of the
 window from that run. ``make netlist-latency`` runs the testbench on the
 final netlists in the same way for the latency and sustained runs.
 
-In layout-5 (``build/signoff/row/bench/run.test=virus.log``) the window
-ran from 207 ns to 1,227 ns (1,500 core_clk cycles) of a run 1,695 ns long.
-Each engine and memory-tile output carried 1,500 flits in the window. The
-lanes of each tile were busy in at least 1,484 of those cycles and those of
-the center in at least 1,444, every load met its bound, and 34,707 flits
-matched the model.
+In the sign-off run of the row (``build/signoff/row/bench/run.test=virus.log``)
+the window ran from 207 ns to 1,227 ns (1,500 core_clk cycles) of a run
+1,695 ns long. Each engine and memory-tile output carried 1,500 flits in the
+window. The lanes of each tile were busy in at least 1,488 of those cycles
+and those of the center in at least 1,448, every load met its bound, and
+34,707 flits matched the model.
 
 Open and unchecked
 ------------------
 
-* The row is 1,560.384 um long, 18.1 times its height against a target of
-  about 14. At the required start utilization of 68% the block widths
-  follow from the frozen RTL's 43,199 (tile) and 48,465 (center)
-  synthesized cells, against the planned 38,000 and 30,000. Three attempts
-  are recorded (Outline attempt 1: fewer inserted cells, Outline attempt 2:
-  a start utilization raised by what was freed, Outline attempt 3: the
-  highest start utilization that routes). The first freed space in the
-  blocks but cannot shorten the row, and is carried into layout-5 and 6. The
-  other two shorten the row only by starting above 68%, at best to
-  1,273.5 um (14.7 times) at 84%, and were taken no further than global
-  route. signoff/pending lists the outline.
-* The global routes that go into detailed routing are 4 tracks over
-  capacity in the tile and 35 in the center in layout-6 (Whole run of
-  layout-6). Both blocks then route with no violation, and signoff/pending
-  lists both.
-* Four mutants of the sign-off command's sample survive the testbench
-  (Surviving mutants), and the five runs that catch eight others are not in
-  the sign-off lists, which allow 12 runs.
+* The row places 457,525 cells (eight tiles of 49,236, the center's 57,810
+  and the row's own 5,827), against about 334,000 in the requirements.
+  The planned sizes were corrected to the first synthesis (specification,
+  Size), and the flow adds 34 to 40% to the synthesized cells in hold,
+  repair, clock and port buffers and taps. signoff/pending lists it.
+* The row is 1,243.404 um long, 14.4 times its height, within about 14
+  times as the specification takes it (at most 14.5) but 33 um over the
+  plan's budget of 1,210 um (run records Area plan and Area attempt 3).
+* The global routes that go into detailed routing are 1 track over
+  capacity in the tile and 5 in the center (Whole run of layout-7). Both
+  blocks then route with no violation, and signoff/pending lists both.
+* Surviving mutants of the sign-off command's draw stay open as weaknesses
+  of the testbench, which is fixed for release 2.0 (Surviving mutants,
+  Release 2.0). The result slots keep the reduction rate only while each sum
+  leaves within two cycles of sum_valid (specification, Lanes), and no run
+  measures the rate under stalled sums.
 * The drop in the bumps, the package and the chip above the bump feed
   points is not measured, and the shares leave no part of the limit for it.
 * Only static drop is computed. Dynamic drop and current density
@@ -419,8 +412,8 @@ Open and unchecked
 * The kit has no antenna rules and no LVS deck. The sign-off command traces
   the GDS's metal and vias to the cells' pins without extracting devices,
   and at the row it traces to the blocks' pins only. Its DRC deck ran on a
-  sample of windows (36 of 153 in the tile, 38 of 189 in the center, 283 of
-  1,413 in the row, layout-5).
+  sample of windows (36 of 126 in the tile, 36 of 162 in the center, 225 of
+  1,125 in the row).
 * Flat timing was not run at TT, and the row's timing models were not
   compared with flat timing of the row.
 * scan_en is held by case analysis in both modes, so its change between

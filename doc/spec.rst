@@ -75,12 +75,13 @@ the reduction unit at LANES = 2, and channels of 2.7 um.
 ========= ================= =========== ============== ============
 level     synthesized (SS)  registers   width at 68%   release 1.0
 ========= ================= =========== ============== ============
-tile      35,400            12,075      130.356 um     163.944 um
-center    43,193            18,034      173.556 um     200.232 um
+tile      35,161            12,059      130.356 um     163.944 um
+center    43,108            18,034      173.556 um     200.232 um
 row       2 (ties)          0           1,243.404 um   1,560.384 um
 ========= ================= =========== ============== ============
 
-The row is 14.4 times its height.
+The row is 14.4 times its height. The counts are those of release 2.0's
+synthesis, and the widths those of its floorplan.
 
 Links and flits
 ---------------
@@ -521,24 +522,23 @@ at the middle of the edge, and noc_tx_* east of them. core_rst_n, scan_en
 and chains 0 and 1 lie west of the NoC pins, and noc_rst_n and chains 2 to 4
 east of them. The north edge has no pins.
 
-No region holds a unit of the center. Global placement sets them from the
-pins and the data flow, at a density of 0.55 in place of 0.74, because the
-horizontal layers overflowed where the bridge and the links meet in the
-south half. The link port registers sit in bands 2.43 um deep along the
-west and east edges, each beside its pin. The bridge takes the south half
-of the block and runs up the east edge. Its input registers and ingress
-FIFO lie along the south edge under the noc_rx pins, and its egress banks
-and noc_tx registers fill the south-east quarter. The NoC port registers
-have no band, since they stay on the noc_clk tree. Above the bridge, the
-input buffers of the three ports form a band across the block, and they
-wrap round the reduction lanes and result slots, which take the north-west
-quarter. The group table and configuration registers take the north-east
-corner, and the allocator's registers lie along the west edge and among the
-input buffers.
+No region holds a unit of the center. Global placement sets them from the pins
+and the data flow, at a density of 0.55 in place of 0.74, because the
+horizontal layers overflowed where the bridge and the links meet in the south
+half. The link port registers sit in bands 2.43 um deep along the west and
+east edges, each beside its pin. The bridge takes the south half of the block
+and runs up the east edge and along the north edge. Its input registers and
+ingress FIFO lie along the south edge under the noc_rx pins, and its egress
+banks and noc_tx registers fill the south-east quarter. The NoC port registers
+have no band, since they stay on the noc_clk tree. Above the bridge, the input
+buffers of the three ports form a band across the block, and they wrap round
+the reduction lanes and result slots, which take the north-west quarter. The
+group table and configuration registers take the north-east corner, and the
+allocator's registers lie along the west edge and among the input buffers.
 
 .. figure:: pictures/center.png
 
-   The routed center (layout-5), 200.2 um by 80.2 um: input buffers of the
+   The routed center (layout-7), 173.6 um by 80.2 um: input buffers of the
    west link in green, east link in yellow and the core's NoC port in cyan,
    the NoC bridge (FIFOs, beat registers and reset handshake) in magenta,
    allocator, crossbar and output registers in red, reduction in blue,

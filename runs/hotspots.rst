@@ -3,7 +3,8 @@ Hot-spot fixes
 
 The sign-off command's ir check computes the static drop of each level at
 the power of the virus window of the bench's virus run. The blocks are fed at
-their M7 pins and the row at the 558 feed points of each rail's bumps. Each
+their M7 pins and the row at the feed points of each rail's bumps (558 a rail
+up to release 1.0, 450 for VDD and 432 for VSS since). Each
 block's share is 0.5% of the supply and the row's 1.9%. The limit is 3% per
 rail at 1.25 times the virus power, so the shares add up to 2.4% at the virus
 power, which is what the check computes. The fixes add straps, build the
@@ -123,47 +124,54 @@ blocks of L5.
 Last whole run
 --------------
 
-The whole run of layout-6 (L6: make signoff from an empty build folder at
-commit 79704d6, with fixes 6, 8 and 9, at the release bars) gave
-SIGNOFF PASS at every level. Static drop scales with current, so the drop
-at 1.25 times the virus power is the computed drop scaled by 1.25, and no
-run was made at that power. The scaled figures and the sums are computed
-from the reports' figures.
+The whole run of layout-7 (L7: make signoff from an empty build folder at
+commit d97e832, release 2.0, at the release bars) gave SIGNOFF PASS at
+every level. Its blocks are the narrower ones of the area recovery (tile
+130.356 um, center 173.556 um) with every hot-spot fix carried, and its row
+is 1,243.404 um long with 49 bump columns. Static drop scales with current,
+so the drop at 1.25 times the virus power is the computed drop scaled by
+1.25, and no run was made at that power. The scaled figures and the sums
+are computed from the reports' figures.
 
 ======= ===== =========== =========== ========== ==============================================
 level   rail  virus power 1.25 times  share      worst place
 ======= ===== =========== =========== ========== ==============================================
-tile    VDD   0.286%       0.358%      0.5%       clkbuf_leaf_31_core_clk (100.386, 7.29), 2 mV
-tile    VSS   0.345%       0.432%      0.5%       clkbuf_0_port_clock_core_clk (84.456, 40.5), 2.42 mV
-center  VDD   0.356%       0.445%      0.5%       _052212_ (199.989, 13.77), 2.49 mV
-center  VSS   0.351%       0.439%      0.5%       _052212_ (199.989, 14.04), 2.46 mV
-row     VDD   0.979%       1.224%      1.9%       u_tile_6 (1306.54, 44.685), 6.85 mV
-row     VSS   1.113%       1.391%      1.9%       u_tile_0 (86.652, 44.685), 7.79 mV
+tile    VDD   0.328%       0.410%      0.5%       _54004_ (0.189, 67.77), 2.29 mV
+tile    VSS   0.353%       0.442%      0.5%       clkbuf_3_3__f_port_clock_core_clk (51.3, 9.72), 2.47 mV
+center  VDD   0.394%       0.493%      0.5%       clkbuf_leaf_1_port_clock_core_clk (1.026, 63.45), 2.76 mV
+center  VSS   0.365%       0.457%      0.5%       rebuffer48865 (0.27, 63.72), 2.56 mV
+row     VDD   1.125%       1.406%      1.9%       u_tile_1 (201.11, 44.685), 7.87 mV
+row     VSS   1.350%       1.688%      1.9%       u_tile_7 (1174.81, 44.685), 9.45 mV
 ======= ===== =========== =========== ========== ==============================================
 
 =============== ===== =========== =========== ===================
 levels          rail  virus power 1.25 times  limit, virus / 1.25
 =============== ===== =========== =========== ===================
-tile and row    VDD   1.266%      1.582%      2.4% / 3%
-tile and row    VSS   1.459%      1.823%      2.4% / 3%
-center and row  VDD   1.335%      1.669%      2.4% / 3%
-center and row  VSS   1.464%      1.830%      2.4% / 3%
+tile and row    VDD   1.453%      1.816%      2.4% / 3%
+tile and row    VSS   1.704%      2.130%      2.4% / 3%
+center and row  VDD   1.519%      1.899%      2.4% / 3%
+center and row  VSS   1.716%      2.145%      2.4% / 3%
 =============== ===== =========== =========== ===================
 
 The drops of the levels add. Each sum adds the worst point of a block to the
 worst point of the row, which lie at different places, so it bounds the drop
 at any point. Every sum is within 3% per rail at 1.25 times the virus power,
-and the largest, 1.830% on VSS through the center, leaves 1.17%. The same run met setup
-and hold in both modes at SS, TT and FF at every level:
+and the largest, 2.145% on VSS through the center, leaves 0.85%. The same
+run met setup and hold in both modes at SS, TT and FF at every level:
 
 ====== ============== ============== ============== ============== ============== ==============
 level  setup SS       setup TT       setup FF       hold SS        hold TT        hold FF
 ====== ============== ============== ============== ============== ============== ==============
-tile   +12.6 ps       +94.5 ps       +137.6 ps      +22.1 ps       +13.6 ps       +9.0 ps
-center +15.3 ps       +96.4 ps       +138.9 ps      +18.0 ps       +14.3 ps       +8.9 ps
-row    +10.6 ps       +129.7 ps      +181.0 ps      +73.9 ps       +48.2 ps       +24.7 ps
+tile   +14.5 ps       +96.0 ps       +136.4 ps      +25.8 ps       +15.1 ps       +8.3 ps
+center +14.9 ps       +98.6 ps       +143.0 ps      +20.2 ps       +14.3 ps       +7.2 ps
+row    +60.7 ps       +138.1 ps      +179.8 ps      +74.4 ps       +48.9 ps       +28.5 ps
 ====== ============== ============== ============== ============== ============== ==============
 
-Each figure is the least of func and shift mode, and func mode holds it in
-every column. The whole run of layout-5 had given 1.643% and 2.054% for the
-largest sum, and the whole runs at commit 48551de (W) 1.726%.
+Each figure is the least of func and shift mode. The row's worst VSS point
+moved from u_tile_0 to u_tile_7, at the east end, where the 49th bump
+column is the last whose pad fits over the die, so the east end's VSS is
+fed from x = 1,187.5 um. Against the whole run of layout-6 (release 1.0)
+the blocks' worst drop rose from 0.345% to 0.353% (tile) and from 0.356% to
+0.394% (center), with their cells in 20% less area, and the row's from
+1.113% to 1.350%, with 49 bump columns in place of 62. Layout-6 had given
+1.464% and 1.830% for the largest sum, layout-5 1.643% and 2.054%.

@@ -100,6 +100,17 @@ center  route    dc112a6 (19)   +1.6    0          +3.9     6        \-    77.6%
 center  detail   dc112a6 (19)   +14.9   0          +9.4     6        0     77.6%       area-3
 center  eco      dc112a6 (19)   +14.9   0          +9.4     \-       0     77.6%       area-3
 row     route    dc112a6 (19)   +59.5   0          +74.2    0        0     \-          area-3
+tile    eco      ff26d4e (20)   +10.0   0          +8.5     \-       0     81.6%       layout-7
+row     route    ff26d4e (20)   +59.6   0          +74.9    0        0     \-          layout-7
+tile    place    d97e832 (21)   -64.8   -7.901     (2)      \-       \-    74.6%       layout-7
+tile    clock    d97e832 (21)   +11.2   0          +10.0    \-       \-    80.4%       layout-7
+tile    detail   d97e832 (21)   -1.4    -0.0014    +8.9     1        0     80.7%       layout-7
+tile    eco      d97e832 (21)   +8.0    0          +8.6     \-       0     81.6%       layout-7
+center  place    d97e832 (21)   -50.1   -11.780    (2)      \-       \-    72.2%       layout-7
+center  clock    d97e832 (21)   +10.9   0          +10.0    \-       \-    78.2%       layout-7
+center  detail   d97e832 (21)   +7.0    0          +7.1     5        0     79.0%       layout-7
+center  eco      d97e832 (21)   +13.6   0          +7.1     \-       0     79.0%       layout-7
+row     route    d97e832 (21)   +60.5   0          +74.8    0        0     \-          layout-7
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -173,6 +184,15 @@ row). Its result slots were read through an index. The committed RTL
 (dbede2d to 2c236c1) synthesizes to about 20 um2 less in each block, at
 the same widths.
 
+(20) The record run of layout-7: make signoff with --record from an empty
+build folder at commit ff26d4e, at 8 threads. Its other stages gave the
+figures of the (21) rows, the tile's ECO aside, which did not yet repair the
+tile with its outer links tied.
+
+(21) The whole run of layout-7, release 2.0: make signoff from an empty
+build folder at commit d97e832, at 8 threads, with the release bars.
+Utilization at detail and eco leaves out fill and decap.
+
 Records
 -------
 
@@ -218,4 +238,6 @@ area-1.rst                   D = 7 alone: 17.0 times, not carried
 area-2.rst                   the early grant on the links between blocks and D = 6
 area-3.rst                   the operand pair, five result slots and 2.7 um channels:
                              14.4 times
+layout-7.rst                 the record and release runs of release 2.0, and the ECO
+                             that repairs the end tiles with their links tied
 ============================ ===========================================================
