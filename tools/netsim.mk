@@ -140,3 +140,38 @@ netlist-activity-fault:
 	@echo "the activity judge failed on each bad input"
 
 .PHONY: netlist-activity netlist-activity-fault
+
+# idle activity for the power budget: the row's four-state testbench on the
+# final netlists, with clocks running, resets released, neighbours up and no
+# traffic. Activity is recorded from POWER_IDLE_FROM_PS to the end of the run,
+# about 200 core cycles after both resets end, so that the window holds
+# neither reset nor the first credit grants.
+POWER_IDLE_DIR := $(BUILD)/checks/power-idle
+POWER_IDLE_LEVELS := tile center
+POWER_IDLE_CYCLES ?= 2000
+POWER_IDLE_FROM_PS ?= 136000
+POWER_IDLE_SCOPE_tile = row_xcheck_tb.$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["instance"])' designs/tile.json)
+POWER_IDLE_SCOPE_center = row_xcheck_tb.$(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["instance"])' designs/center.json)
+POWER_IDLE_SOURCES = $(XCHECK_OPTIONS) $(NETLIST_ROW) $(NETLIST_TILE) $(NETLIST_CENTER) checks/xcheck/row_xcheck_tb.sv
+
+# $(call power_idle_run,LEVEL)
+define power_idle_run
+	$(call netsim_run,$(POWER_IDLE_DIR),$(1)_idle,row_xcheck_tb,$(POWER_IDLE_SOURCES) +check_cycles=$(POWER_IDLE_CYCLES) \
+		--activity $(POWER_IDLE_DIR)/$(1)_idle.saif --activity-scope $(POWER_IDLE_SCOPE_$(1)) --activity-from $(POWER_IDLE_FROM_PS))
+	@echo $(POWER_IDLE_FROM_PS) > $(POWER_IDLE_DIR)/$(1)_idle.from
+	@test "$$(cat $(POWER_IDLE_DIR)/$(1)_idle.rc)" = 0 && grep -qx "XCHECK PASS" $(POWER_IDLE_DIR)/$(1)_idle.log \
+		|| { echo "FAIL     $(1)_idle: the run does not pass"; exit 1; }
+	@release=$$(sed -n 's/^XCHECK resets held .* released by core cycle [0-9]* (\([0-9.]*\) ns)$$/\1/p' $(POWER_IDLE_DIR)/$(1)_idle.log); \
+	if [ -z "$$release" ]; then echo "FAIL     $(1)_idle: the log states no reset release"; exit 1; fi; \
+	awk -v release="$$release" -v period=$(LATENCY_PERIOD) -v from=$(POWER_IDLE_FROM_PS) 'BEGIN { exit !((release + 8 * period) * 1000 < from) }' \
+		|| { echo "FAIL     $(1)_idle: resets released at $$release ns, neighbours up 8 cycles later, not before $(POWER_IDLE_FROM_PS) ps"; exit 1; }; \
+	echo "$(1)_idle: resets released at $$release ns, activity from $(POWER_IDLE_FROM_PS) ps"
+
+endef
+
+power-idle: netsim-cells
+	@rm -rf $(POWER_IDLE_DIR)
+	@mkdir -p $(POWER_IDLE_DIR)
+	$(foreach level,$(POWER_IDLE_LEVELS),$(call power_idle_run,$(level)))
+
+.PHONY: power-idle
