@@ -91,6 +91,72 @@ utilization:
 	$(measure_utilization)
 	python3 checks/utilization.py $(UTILIZATION_DIR) --final-stage $(CHECK_STAGE) $(if $(UTILIZATION_LIMIT),--limit $(UTILIZATION_LIMIT))
 
+# power budget of the tile and the center under the virus, sustained and idle
+# workloads, from the activity of the netlist runs (netlist-activity and
+# power-idle). Every net of the final netlist is in the activity, so at most
+# POWER_UNANNOTATED_LIMIT percent of the pins may be left to the timer.
+POWER_DIR := $(CHECKS)/power
+POWER_ACTIVITY_DIR ?= $(BUILD)/checks/activity
+POWER_IDLE_ACTIVITY_DIR ?= $(BUILD)/checks/power-idle
+POWER_SIGNOFF_DIR ?= $(BUILD)/signoff
+POWER_LEVELS := tile center
+POWER_WORKLOADS := virus sustained idle
+POWER_UNANNOTATED_LIMIT ?= 1
+# the idle window must last 1,500 core cycles and hold the resets and the
+# neighbours' up signals high
+POWER_IDLE_MIN_PS = $(shell python3 -c 'print(round(1500 * $(LATENCY_PERIOD) * 1000))')
+POWER_HELD_tile := core_rst_n=1 west_rx_up=1 east_rx_up=1 north_rx_up=1 south_rx_up=1
+POWER_HELD_center := core_rst_n=1 noc_rst_n=1 west_rx_up=1 east_rx_up=1
+power_scope_virus = $(subst .,/,$(ACTIVITY_SCOPE_$(1)))
+power_scope_sustained = $(subst .,/,$(ACTIVITY_SCOPE_$(1)))
+power_scope_idle = $(subst .,/,$(POWER_IDLE_SCOPE_$(1)))
+
+# $(call power_saif_WORKLOAD,LEVEL,WORKLOAD) writes the window's activity
+define power_saif_pair
+	python3 checks/power/saif_window.py $(POWER_ACTIVITY_DIR)/$(1)_$(2)_start.saif $(POWER_ACTIVITY_DIR)/$(1)_$(2)_end.saif \
+		-o $(POWER_DIR)/$(1)_$(2).saif \
+		--window $$(( $$(cat $(POWER_ACTIVITY_DIR)/$(1)_$(2)_end.from) - $$(cat $(POWER_ACTIVITY_DIR)/$(1)_$(2)_start.from) ))
+endef
+power_saif_virus = $(power_saif_pair)
+power_saif_sustained = $(power_saif_pair)
+
+define power_saif_idle
+	python3 checks/power/saif_window.py $(POWER_IDLE_ACTIVITY_DIR)/$(1)_idle.saif -o $(POWER_DIR)/$(1)_idle.saif \
+		--min-window $(POWER_IDLE_MIN_PS) $(addprefix --constant ,$(POWER_HELD_$(1)))
+endef
+
+# $(call power_table,LEVEL,WORKLOAD)
+define power_table
+	$(call power_saif_$(2),$(1),$(2))
+	FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) RESULTS=$(POWER_DIR) LEVEL=$(1) DESIGN=switch_$(1) \
+		DATABASE=$(CHECK_LAYOUT)/$(1)/$(CHECK_STAGE)/layout.odb SPEF=$(CHECK_LAYOUT)/$(1)/$(CHECK_STAGE)/layout.spef \
+		SDC=constraints/$(1)_func.sdc SAIF=$(POWER_DIR)/$(1)_$(2).saif SCOPE=$(call power_scope_$(2),$(1)) \
+		TABLE=$(POWER_DIR)/$(1)_$(2).tsv UNANNOTATED_LIMIT=$(POWER_UNANNOTATED_LIMIT) \
+		$(PNR) -exit checks/power/power_split.tcl > $(POWER_DIR)/$(1)_$(2).log 2>&1 \
+		|| { tail -n 5 $(POWER_DIR)/$(1)_$(2).log; exit 1; }
+	@grep -E '^(activity|unannotated pins|power of)' $(POWER_DIR)/$(1)_$(2).log
+
+endef
+
+power-budget:
+	@rm -rf $(POWER_DIR)
+	@mkdir -p $(POWER_DIR)
+	$(foreach level,$(POWER_LEVELS),$(foreach workload,$(POWER_WORKLOADS),$(call power_table,$(level),$(workload))))
+	python3 checks/power/power_split.py --report $(POWER_DIR)/power.rpt \
+		$(foreach level,$(POWER_LEVELS),$(foreach workload,$(POWER_WORKLOADS),--table $(level) $(workload) $(POWER_DIR)/$(level)_$(workload).tsv)) \
+		$(foreach level,$(POWER_LEVELS),$(if $(wildcard $(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv),--signoff $(level) $(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv))
+
+# SLVT share of each block at every stage of its flow, with the setup slack of
+# the SLVT cells at the last stage
+SLVT_TRACE_DIR := $(CHECKS)/slvt-trace
+
+slvt-trace:
+	@mkdir -p $(SLVT_TRACE_DIR)
+	for level in tile center; do \
+		python3 checks/power/slvt_trace.py --level $$level --build $(BUILD) --out $(SLVT_TRACE_DIR)/$$level \
+			--pnr "$(PNR)" --threads $(THREADS) --flow-home $(FLOW_HOME) || exit 1; \
+	done
+
 own-checks: flat-timing slvt-share utilization
 
 # Each check is run once on a bad input and must fail there: the flat run
@@ -133,4 +199,4 @@ checks-faults:
 	grep '^FAIL     [a-z]*-utilization: [0-9.]*% placed' $(FAULT_DIR)/utilization.log
 	@echo "every check failed on its bad input"
 
-.PHONY: flat-timing slvt-share utilization own-checks checks-faults
+.PHONY: flat-timing slvt-share utilization power-budget slvt-trace own-checks checks-faults
