@@ -198,3 +198,56 @@ released tile.
      - low
      - A tile's credit counters hold D credits, which is what a neighbor, following the same rules as a block, can grant.
      - Every bench run fills the counter of each idle link to D, so every stage is reached.
+
+Power recovery
+--------------
+
+The power plan for release 2.1 (run record Power plan) and its trial layouts
+were read against the requirements by a reader new to it, with flat timing
+of the row, the sign-off command's slack, electrical, clock, power, IR,
+equivalence and DRC checks run on the trials.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - Q1
+     - The SLVT recovery kept only the worst slack of the tile under its tied links, 7.7 ps, so paths far from critical fell to it. The row's flat timing then read 0.4 ps inside tile 0 (release 2.0: 8.0 ps) and 6.4 ps inside the center (13.6 ps). One path of tile 0 read 14.8 ps alone and 17.7 ps less in the row, in one AO332 arc, for a reason not found.
+     - high
+     - A swap is kept only when every path through it, and through the cells that share its nets, keeps 25 ps in every scenario, and a tier that leaves any scenario worse than before, under 25 ps, goes back whole. The tile is timed under the constants of all eight places in the row (col_id, and the outer link with its credit inputs).
+     - Power attempt 4. Flat timing of the row at SS and FF in the release run.
+   * - Q2
+     - The ECO wrote the parasitics before the recovery saved the database, so the flat timing check found them older than the database and refused both blocks.
+     - high
+     - The extraction is written again after the database is saved.
+     - Flat timing in every later run reads the ECO's parasitics.
+   * - Q3
+     - Hold padding sized on placement wires and again on global routes took a south input of the tile from 81.5 to 15.2 ps of setup while its hold at FF was 53 ps. The row's flat setup from its ports fell from 37.0 to 15.3 ps.
+     - medium
+     - Delay cells pad hold at the clock stage alone, whose placement wires read hold within about 5 ps of the routed ones; the repair on global routes and the ECO pad with buffers. The tile's south inputs keep 31.9 ps of setup and the row's route stage reads +20.0 ps at their pins, where delay cells at every stage left +4.2 ps (release 2.0: +60.5 ps). A setup margin in hold repair left hold at 4.9 ps after the ECO, and buffers alone on the engine and memory-tile inputs kept +59.2 ps but cost the tile 0.7 mW and left 4.8 ps inside tile 0 in the flat timing.
+     - Power attempts 4 and 5. The row's sign-off slack check and flat timing in the release run.
+   * - Q4
+     - The trial credited P1 with 3.18 mW in the tile where the hold cells account for 1.78 mW, and matched activity to nets by release 2.0's names, 975 of which now name other nets.
+     - low
+     - Every attempt is judged on fresh netlist runs of its own layout, and the candidate on the sign-off command's power check.
+     - Power attempts 1 to 4.
+   * - Q5
+     - A trial's clock-tree option stayed in the clock stage behind an environment variable that no make rule sets.
+     - low
+     - Not in the flow.
+     - Read.
+   * - Q6
+     - The ECO's make rule did not list the recovery script, so an edit to it left a stale database.
+     - low
+     - The rule lists flow/recovery.tcl.
+     - Read.
+   * - Q7
+     - The plan gave three hold cells a link bit (four), internal power within 0.01 mW (0.013), and 0.1 mW for lever P5 (0.06).
+     - low
+     - Plan corrected.
+     - Read.

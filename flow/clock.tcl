@@ -18,7 +18,7 @@ detailed_placement
 estimate_parasitics -placement
 puts [format "before repair: setup %.1f ps, hold %.1f ps" \
   [sta::worst_slack -max] [sta::worst_slack -min]]
-repair_setup_and_hold
+repair_setup_and_hold $hold_cells
 
 estimate_parasitics -placement
 report_stage clock

@@ -49,10 +49,14 @@ proc load_stage {stage {corners slow}} {
   read_constraints
 }
 
-# setup first, then hold with the padding cells that the hold settings allow
-proc repair_setup_and_hold {} {
+# setup first, then hold with the padding cells that the hold settings
+# allow, and the kit's hold cells where they are named
+proc repair_setup_and_hold {{delay_cells {}}} {
   repair_timing -setup -setup_margin $::setup_margin
   set_dont_use $::hold_dont_use
+  if {[llength $delay_cells]} {
+    unset_dont_use $delay_cells
+  }
   repair_timing -hold -hold_margin $::hold_margin
   unset_dont_use $::hold_dont_use
   set_dont_use $::dont_use

@@ -111,10 +111,20 @@ detailed_route -output_drc $drc -bottom_routing_layer $bottom -top_routing_layer
 
 filler_placement $filler_cells
 global_connect
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/eco/extracted.spef
+read_spef $results/eco/extracted.spef
+
+# thresholds given back on the extracted wires
+source $::env(FLOW_DIR)/recovery.tcl
+foreach mode $recovery_modes {
+  recover_cells $mode $recovery_slack_floor $recovery_tiers
+}
+
+# The swaps move no wire, so the extraction stands. It is written again
+# after the database, which the checks require to be the older file.
 save_stage eco
 file copy -force $results/eco/layout.def $results/final.def
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $results/eco/layout.spef
-read_spef $results/eco/layout.spef
+file delete $results/eco/extracted.spef
 report_stage eco [list drc $drc]

@@ -46,7 +46,7 @@ $(LAYOUT)/$(1)/detail/layout.odb: $(LAYOUT)/$(1)/clock/layout.odb $(BLOCK_SCRIPT
 	$$(call run_stage,$(1),detail,detail,$$(call layout_env,$(1),$(2),$(3),$(4)))
 	@head -n 6 $(LAYOUT)/$(1)/detail/detail.rpt
 
-$(LAYOUT)/$(1)/eco/layout.odb: $(LAYOUT)/$(1)/detail/layout.odb $(BLOCK_SCRIPTS) flow/eco.tcl flow/$(1).tcl
+$(LAYOUT)/$(1)/eco/layout.odb: $(LAYOUT)/$(1)/detail/layout.odb $(BLOCK_SCRIPTS) flow/eco.tcl flow/recovery.tcl flow/$(1).tcl
 	$$(call run_stage,$(1),eco,eco,$$(call layout_env,$(1),$(2),$(3),$(4)))
 	@head -n 6 $(LAYOUT)/$(1)/eco/eco.rpt
 

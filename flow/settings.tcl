@@ -108,6 +108,14 @@ set eco_hold_margin 2.0
 set eco_slew_margin 10
 set eco_swap_margin 10.0
 set eco_area_per_period 30
+# Recovery on the routed block: SLVT cells take their LVT twins, then LVT
+# cells their RVT twins, where every path through them keeps the floor, the
+# cells with the most slack first. The floor leaves room for the row's flat
+# timing, which read -1.2 ps inside tile 0 after a recovery that kept 7.7 ps
+# in the tile alone, and +11.8 ps with this floor (Power attempt 4).
+set recovery_modes {slower_threshold regular_threshold}
+set recovery_slack_floor 20.0
+set recovery_tiers {60 40 25}
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -124,6 +132,14 @@ set clock_grid_buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # 3.4 times as slow at SS, against 2 times for the LVT clock tree, and it took
 # the setup budget of the north, south and scan inputs.
 set hold_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
+# The kit's hold cells, which the platform bars with every *xp* cell, give
+# 30 ps at FF and 52 ps at SS for a tenth of a BUFx4's internal power. The
+# input ports' padding, set by the slow corner, took nine BUFx2 or BUFx4 a
+# bit before. Only the clock stage pads with them: its placement wires read
+# hold within about 5 ps of the routed ones, while the global routes read it
+# 13 ps worse on the tile's south inputs, and a delay cell added there took
+# 52 ps of the setup that the row needs at those pins.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 # the margin leaves room for flat timing of the row, which reads hold inside
 # a block a few ps worse than the block alone
 set hold_margin 10.0

@@ -31,3 +31,23 @@ set setup_margin 20.0
 # in the row than alone after the area recovery. The ECO repairs setup once
 # more with each of these links held at 0.
 set tied_link_inputs {west_rx_* east_rx_*}
+
+# The row ties col_id to each tile's column as well, and the outer links'
+# credit inputs with their other inputs. Recovery after the ECO times the
+# tile under the constants of each of the eight places, because a recovery
+# timed with the tied links alone kept 7.7 ps there and left -13.2 ps under
+# the constants of column 0 (Power attempt 2).
+set row_cases {}
+for {set column 0} {$column < 8} {incr column} {
+  set constants [list scan_en 0]
+  for {set bit 0} {$bit < 3} {incr bit} {
+    lappend constants "col_id\[$bit\]" [expr {($column >> $bit) & 1}]
+  }
+  if {$column == 0} {
+    lappend constants {west_rx_* west_tx_credit*} 0
+  }
+  if {$column == 7} {
+    lappend constants {east_rx_* east_tx_credit*} 0
+  }
+  lappend row_cases $constants
+}

@@ -21,7 +21,7 @@ of ``make power-idle`` (the four-state testbench of the row, resets released
 and neighbours up, no traffic, 1,806 core cycles). It was run on the build
 folder of the release run of d97e832 (Power budget of release 2.0). Its virus
 totals read 1.7% above the sign-off command's, whose activity comes from
-another simulator. Internal power agrees within 0.01 mW, and the difference
+another simulator. Internal power agrees within 0.02 mW, and the difference
 is in switching.
 
 ========== ========== ============= ========== ============== ========= =======
@@ -149,7 +149,7 @@ P1   hold padding with the hold cells      tile hold cells 6,431 to 2,370 at the
                                            39.04 to 37.13 mW
 P2   threshold recovery after the ECO:     tile SLVT 21.2% to 6.1%, center 13.3% to    take
      SLVT to LVT where every path keeps    2.9%; tile 32.50 to 31.78 mW, center
-     the block's slack                     37.13 to 36.49 mW; worst setup kept
+     the block's worst slack or 10 ps      37.13 to 36.49 mW
 P3   clock leaves on BUFx8 in place of     center clock network 6.22 to 5.90 mW, but   not taken
      BUFx12f                               registers and repair rose, total 36.63 mW;
                                            the tile's tied-link setup fell to -4.1 ps
@@ -157,10 +157,10 @@ P4   size recovery: cells on paths with    center 2,445 cells to a smaller drive
      slack take the next smaller drive     36.49 to 36.41 mW, with 8 new slew misses;
                                            registers keep their drive, since a
                                            smaller flop moves its clock leaf
-P5   link inputs' least delay raised to    after P1 a link bit carries about three     not taken
+P5   link inputs' least delay raised to    after P1 a link bit carries about four      not taken
      the drivers' measured earliest        hold cells (0.64 mW for the whole tile);
      output, or the port registers on an   30 ps more of least delay removes about
-     earlier branch                        one cell a bit, 0.1 mW
+     earlier branch                        one cell a bit, 0.06 mW
 P6   clock gates on registers that run     quiet free registers take 1.3 mW in the     not taken
      free and rarely change                tile and 1.4 mW in the center; the two
                                            largest groups (error counters, credit
@@ -169,11 +169,23 @@ P7   link output data held in cycles       none at the virus, where every link i
      with valid low                        loaded every cycle; sustained only
 ==== ===================================== ========================================= ==========
 
-P1 and P2 together bring the tile to 31.8 mW by the budget's measure, about
-31.2 mW by the sign-off command's, within its target, and the center to
-36.5 mW, about 35.9 mW, 1.3 mW over its target. The center's remaining power
+P1 and P2 together bring the tile to 31.8 mW by the budget's measure and
+31.4 mW by the sign-off command's (its power check alone, on the trial's
+layout), within its target, and the center to 36.5 mW, about 35.9 mW, 1.3 mW
+over its target. The center's remaining power
 is its 18,034 registers (15.7 mW), its clock tree (6.2 mW) and its repair
 buffers (5.5 mW), so the next lever must cut sizes rather than padding.
+
+Review
+------
+
+The plan and its trial layouts were read against the requirements by a
+reader new to it, hunting failures at limits and mode changes. Its findings
+and their fixes are in the design review (Power recovery). The two serious
+ones shaped attempt 4: P2 as tried kept only
+the tile's worst slack, 7.7 ps, and the row's flat timing then read 0.4 ps
+inside tile 0 (release 2.0: 8.0 ps), and P1 padded a south input of the
+tile to 53 ps of hold at FF and 15.2 ps of setup.
 
 Attempts
 --------
