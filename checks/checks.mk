@@ -146,6 +146,31 @@ power-budget:
 		$(foreach level,$(POWER_LEVELS),$(foreach workload,$(POWER_WORKLOADS),--table $(level) $(workload) $(POWER_DIR)/$(level)_$(workload).tsv)) \
 		$(foreach level,$(POWER_LEVELS),$(if $(wildcard $(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv),--signoff $(level) $(POWER_SIGNOFF_DIR)/$(level)/power/instances.tsv))
 
+# The window's reader must fail on a file cut short, on the start and end
+# runs swapped, and on a net of the idle run that is not held. The power
+# table's reader must fail on a table cut short. It reads the runs of
+# netlist-activity, power-idle and power-budget.
+POWER_FAULT_DIR := $(POWER_DIR)-faults
+
+power-budget-fault:
+	@rm -rf $(POWER_FAULT_DIR)
+	@mkdir -p $(POWER_FAULT_DIR)
+	head -c 200000 $(POWER_ACTIVITY_DIR)/tile_virus_start.saif > $(POWER_FAULT_DIR)/cut.saif
+	python3 checks/power/saif_window.py $(POWER_FAULT_DIR)/cut.saif $(POWER_ACTIVITY_DIR)/tile_virus_end.saif \
+		-o $(POWER_FAULT_DIR)/cut_window.saif > $(POWER_FAULT_DIR)/cut.log 2>&1 || true
+	grep 'cut.saif cannot be read' $(POWER_FAULT_DIR)/cut.log
+	python3 checks/power/saif_window.py $(POWER_ACTIVITY_DIR)/tile_virus_end.saif $(POWER_ACTIVITY_DIR)/tile_virus_start.saif \
+		-o $(POWER_FAULT_DIR)/swapped.saif > $(POWER_FAULT_DIR)/swapped.log 2>&1 || true
+	grep 'lasts [0-9]*, not less than' $(POWER_FAULT_DIR)/swapped.log
+	python3 checks/power/saif_window.py $(POWER_IDLE_ACTIVITY_DIR)/tile_idle.saif -o $(POWER_FAULT_DIR)/held.saif \
+		--constant core_rst_n=0 > $(POWER_FAULT_DIR)/held.log 2>&1 || true
+	grep 'core_rst_n is not held at 0' $(POWER_FAULT_DIR)/held.log
+	head -n 2000 $(POWER_DIR)/tile_virus.tsv > $(POWER_FAULT_DIR)/cut.tsv
+	python3 checks/power/power_split.py --report $(POWER_FAULT_DIR)/cut.rpt --table tile virus $(POWER_FAULT_DIR)/cut.tsv \
+		> $(POWER_FAULT_DIR)/table.log 2>&1 || true
+	grep 'holds [0-9]* instances, and its last line does not give that count' $(POWER_FAULT_DIR)/table.log
+	@echo "the power budget's readers failed on each bad input"
+
 # SLVT share of each block at every stage of its flow, with the setup slack of
 # the SLVT cells at the last stage
 SLVT_TRACE_DIR := $(CHECKS)/slvt-trace
@@ -199,4 +224,4 @@ checks-faults:
 	grep '^FAIL     [a-z]*-utilization: [0-9.]*% placed' $(FAULT_DIR)/utilization.log
 	@echo "every check failed on its bad input"
 
-.PHONY: flat-timing slvt-share utilization power-budget slvt-trace own-checks checks-faults
+.PHONY: flat-timing slvt-share utilization power-budget power-budget-fault slvt-trace own-checks checks-faults

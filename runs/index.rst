@@ -111,6 +111,50 @@ center  clock    d97e832 (21)   +10.9   0          +10.0    \-       \-    78.2%
 center  detail   d97e832 (21)   +7.0    0          +7.1     5        0     79.0%       layout-7
 center  eco      d97e832 (21)   +13.6   0          +7.1     \-       0     79.0%       layout-7
 row     route    d97e832 (21)   +60.5   0          +74.8    0        0     \-          layout-7
+tile    detail   1 (22)         +15.3   0          +9.6     6        0     78.4%       power-1
+tile    eco      1 (22)         +7.7    0          +10.1    \-       0     78.5%       power-1
+center  detail   1 (22)         +13.6   0          +9.7     11       0     76.9%       power-1
+center  eco      1 (22)         +10.1   0          +9.0     \-       0     76.9%       power-1
+tile    detail   2A (23)        +15.3   0          +9.6     6        0     78.4%       power-2
+tile    eco      2A (23)        +7.8    0          +10.1    \-       0     78.5%       power-2
+center  detail   2A (23)        +13.6   0          +9.7     11       0     76.9%       power-2
+center  eco      2A (23)        +10.1   0          +9.0     \-       0     76.9%       power-2
+center  detail   2B (23)        +8.4    0          +9.5     6        0     75.8%       power-2
+center  eco      2B (23)        +10.0   0          +8.8     \-       0     76.1%       power-2
+center  detail   3 (24)         +10.4   0          +9.3     17       0     76.4%       power-3
+center  eco      3 (24)         +10.0   0          +9.5     \-       0     76.4%       power-3
+tile    detail   4a (25)        +15.3   0          +9.6     6        0     78.4%       power-4
+tile    eco      4a (25)        +7.8    0          +10.1    \-       0     78.5%       power-4
+center  detail   4a (25)        +13.6   0          +9.7     11       0     76.9%       power-4
+center  eco      4a (25)        +10.1   0          +9.0     \-       0     76.9%       power-4
+tile    detail   4b (25)        +9.9    0          +7.4     15       0     78.1%       power-4
+tile    eco      4b (25)        +9.7    0          +7.4     \-       0     78.1%       power-4
+center  detail   4b (25)        +18.0   0          +7.6     3        0     76.9%       power-4
+center  eco      4b (25)        +20.4   0          +4.9     \-       0     77.6%       power-4
+tile    detail   4c (25)        +15.3   0          +9.6     6        0     78.4%       power-4
+tile    eco      4c (25)        +15.2   0          +9.6     \-       0     78.5%       power-4
+center  detail   4c (25)        +13.6   0          +9.7     11       0     76.9%       power-4
+center  eco      4c (25)        +13.6   0          +9.2     \-       0     76.9%       power-4
+tile    detail   4d (25)        +15.3   0          +9.6     6        0     78.4%       power-4
+tile    eco      4d (25)        +15.2   0          +9.8     \-       0     78.5%       power-4
+center  detail   4d (25)        +13.6   0          +9.7     11       0     76.9%       power-4
+center  eco      4d (25)        +13.6   0          +9.0     \-       0     76.9%       power-4
+tile    detail   4e (25)        +15.3   0          +9.6     6        0     78.4%       power-4
+tile    eco      4e (25)        +15.2   0          +10.1    \-       0     78.5%       power-4
+center  detail   4e (25)        +13.6   0          +9.7     11       0     76.9%       power-4
+center  eco      4e (25)        +13.6   0          +9.0     \-       0     76.9%       power-4
+tile    detail   4g (25)        +2.7    0          +9.1     5        0     79.3%       power-4
+tile    eco      4g (25)        +12.4   0          +7.2     \-       0     79.3%       power-4
+center  detail   4g (25)        +8.2    0          +8.6     7        0     77.3%       power-4
+center  eco      4g (25)        +20.1   0          +8.0     \-       0     78.0%       power-4
+tile    detail   5 (26)         +11.6   0          +8.7     1        0     79.0%       power-5
+tile    eco      5 (26)         +8.8    0          +9.8     \-       0     79.9%       power-5
+center  detail   5 (26)         +12.2   0          +9.7     9        0     77.0%       power-5
+center  eco      5 (26)         +12.2   0          +9.0     \-       0     77.0%       power-5
+tile    detail   5, var. (26)   +0.9    0          +8.8     4        0     80.2%       power-5
+tile    eco      5, var. (26)   +4.8    0          +8.5     \-       0     80.7%       power-5
+center  detail   5, var. (26)   +12.2   0          +9.7     9        0     77.0%       power-5
+center  eco      5, var. (26)   +12.2   0          +9.0     \-       0     77.0%       power-5
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -193,6 +237,23 @@ tile with its outer links tied.
 build folder at commit d97e832, at 8 threads, with the release bars.
 Utilization at detail and eco leaves out fill and decap.
 
+(22) Power attempt 1: the flow of bf9035b with the delay cells in every hold
+repair and the SLVT recovery after the ECO, from synthesis, in a scratch
+build at 7 threads. Utilization leaves out fill and decap.
+
+(23) Power attempt 2: attempt 1 with the LVT to RVT recovery (2A), and the
+center synthesized with a weight on power (2B), at 5 to 7 threads.
+
+(24) Power attempt 3: attempt 1 with the center placed at a density of
+0.65, at 4 threads.
+
+(25) Power attempt 4: runs a to g of the record, at 4 to 7 threads. Runs c,
+d and e share c's stages up to detail.
+
+(26) Power attempt 5 and its variant (the engine and memory-tile inputs
+padded with buffers alone), from synthesis at 7 threads, with the row's
+route stage on their views. Attempt 5 is the flow of commit cdc773f.
+
 Records
 -------
 
@@ -240,4 +301,15 @@ area-3.rst                   the operand pair, five result slots and 2.7 um chan
                              14.4 times
 layout-7.rst                 the record and release runs of release 2.0, and the ECO
                              that repairs the end tiles with their links tied
+power-plan.rst               the power budget of release 2.0 by kind, unit and threshold,
+                             the SLVT trace, the census of inserted cells, the targets
+                             and the levers judged on release 2.0's databases
+power-1.rst                  delay cells for hold and SLVT recovery after the ECO
+power-2.rst                  LVT to RVT recovery (carried); synthesis weighing power
+                             (not carried)
+power-3.rst                  the center placed at 0.65 (not carried)
+power-4.rst                  the review's findings: recovery under the row's constants
+                             with a 20 ps floor; delay cells at every stage take the
+                             row's setup at the memory-tile inputs
+power-5.rst                  delay cells at the clock stage alone: release 2.1's flow
 ============================ ===========================================================
