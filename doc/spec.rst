@@ -659,6 +659,27 @@ minimum input delay at the block, and the scan inputs take the same figure.
 The strap col_id is tied at the row and is timed as an input that arrives
 with the clock edge (0 ps).
 
+Hold padding and thresholds
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is padded at the clock stage with the kit's delay cells (HB1xp67 to
+HB4xp67 in LVT) beside LVT buffers, and on global routes and in the ECO with
+LVT buffers alone. A delay cell gives about 1.8 times a BUFx4's delay for a
+tenth of its internal power, but its slow edge grows faster with the corner,
+so the later repairs, whose wires read hold worse than the routed ones, keep
+to buffers and leave the engine and memory-tile inputs the setup that the
+row needs at their pins.
+
+After the ECO's routing, cells outside the clock network take the next
+slower threshold of the same footprint (SLVT to LVT, then LVT to RVT) where
+every path through them, and through the cells that share their nets, keeps
+20 ps of setup at SS. The tile is timed under the constants of each of its
+eight places in the row (col_id and, at the ends, the tied link with its
+credit inputs), because the kit's timing arcs depend on the state of a cell's
+other inputs. The floor leaves room for the row's flat timing, which read
+one path of tile 0 17.7 ps worse than the tile alone in a trial (design
+review, Q1).
+
 ================= ================ =================
 interface         minimum input    minimum output
 ================= ================ =================
