@@ -12,8 +12,8 @@ Nipawin-NOC interface description.
 
 Figures taken from a layout change when the layout is rebuilt. They are
 kept in the tables below, and each table names the report that it comes
-from. Every figure is from layout-7, the release run of release 2.0 (Whole
-run of layout-7).
+from. Every figure is from layout-8, the release run of release 2.1 (Whole
+run of layout-8).
 
 Views
 -----
@@ -54,7 +54,7 @@ west edges carry no pins. Its height is the array's row pitch, and its
 margins and channels are given in the specification (Floorplan). The row
 routes signals on M2 to M7, and M8 and M9 carry power only.
 
-Outline and blocks, layout-7 (``build/layout/row/final.def``). All blocks
+Outline and blocks, layout-8 (``build/layout/row/final.def``). All blocks
 span y = 4.59 um to 84.78 um, and the channels between them are 2.7 um
 wide.
 
@@ -108,7 +108,7 @@ The row's ports are on M5, and each lies at the x of the block pin that it
 serves, so the north and south ports of each tile follow the order of that
 tile's pins. The ports that reach several blocks (core_clk, noc_clk,
 core_rst_n, noc_rst_n and scan_en) enter beside the center's pins in the
-middle of the south edge. In layout-7 the NoC pins run from x = 579.228 um
+middle of the south edge. In layout-8 the NoC pins run from x = 579.228 um
 (``noc_rx_*``) to 664.044 um (``noc_tx_*``), with core_clk at 621.564 um and
 noc_clk at 621.708 um between them, core_rst_n at 578.364 um and noc_rst_n
 at 664.188 um.
@@ -235,7 +235,7 @@ blocks          M7 strap pairs every 5.4 um, joined to the row's M8 through
 =============== ===============================================================
 
 The row's supply pins are its M9 straps, which the chip's bumps land on:
-101 VDD and 99 VSS straps in layout-7. The blocks' supply pins are their
+101 VDD and 99 VSS straps in layout-8. The blocks' supply pins are their
 M7 straps (25 VDD and 25 VSS shapes in the tile, 33 and 33 in the center).
 The abstracts give no other supply pin.
 
@@ -253,13 +253,13 @@ sign-off computes power.
 ======== ====== ============ ================= =================
 level    share  power        VDD               VSS
 ======== ====== ============ ================= =================
-tile     0.5%   35.09 mW     0.328% (2.29 mV)  0.353% (2.47 mV)
-center   0.5%   38.44 mW     0.394% (2.76 mV)  0.365% (2.56 mV)
-row      1.9%   324.83 mW    1.125% (7.87 mV)  1.350% (9.45 mV)
+tile     0.5%   32.97 mW     0.308% (2.16 mV)  0.325% (2.28 mV)
+center   0.5%   36.02 mW     0.378% (2.65 mV)  0.345% (2.42 mV)
+row      1.9%   305.42 mW    1.057% (7.40 mV)  1.269% (8.88 mV)
 ======== ====== ============ ================= =================
 
-Rail by rail, the drops of a block and of the row add up to at most 1.72%
-(center and row, VSS), against 2.4%, and to 2.15% at 1.25 times the virus
+Rail by rail, the drops of a block and of the row add up to at most 1.61%
+(center and row, VSS), against 2.4%, and to 2.02% at 1.25 times the virus
 power, against 3%. The row's power counts each block
 with the power of its own run.
 
@@ -288,7 +288,8 @@ Three runs time the ports:
 * The sign-off command on the row (``signoff/row.toml``) times it in func
   and shift mode at SS, TT and FF, with the row's extracted parasitics and
   the blocks' timing models of each corner. Its worst setup slack is
-  +60.7 ps (func, SS) and its worst hold slack +28.5 ps (func, FF).
+  +19.8 ps (func, SS), at the memory-tile inputs, and its worst hold
+  slack +26.8 ps (func, FF).
 * Flat timing (``make flat-timing``) times the row with the netlist and
   parasitics of all blocks, in func and shift mode at SS and FF. It was not
   run at TT.
@@ -301,13 +302,14 @@ Worst slack on the port paths in the flat timing
 =============== ============== ============== ============== ==============
 paths           setup, SS      hold, SS       setup, FF      hold, FF
 =============== ============== ============== ============== ==============
-from the ports  +37.0 ps       +89.3 ps       +230.9 ps      +36.7 ps
-to the ports    +57.9 ps       +217.8 ps      +177.1 ps      +129.6 ps
+from the ports  +32.3 ps       +91.0 ps       +209.4 ps      +35.1 ps
+to the ports    +57.7 ps       +219.8 ps      +177.8 ps      +130.7 ps
 =============== ============== ============== ============== ==============
 
-At SS the worst setup path from the ports runs from noc_tx_tready into the
-center's egress beat registers. The other worst paths start or end at
-south ports.
+At SS the worst setup path from the ports runs from south5_rx_data[78]
+into u_tile_5's input register, through the hold cells that the clock stage
+puts on the memory-tile inputs. The other worst paths start or end at
+south, north or NoC ports.
 
 Scan
 ----
@@ -316,7 +318,7 @@ The row has 37 chains. Shift mode holds scan_en high and runs both clocks
 at 10 ns (100 MHz). No chain mixes clocks, and the scan ports of each chain
 lie on the south edge beside the clock pin of its block. The chains below
 were traced through the routed netlists by the scan shift check of
-layout-7 (``build/checks/scan/row/trace.json``). An inverting chain
+layout-8 (``build/checks/scan/row/trace.json``). An inverting chain
 returns the complement of what was shifted in.
 
 =============== ================= ========== ================ ==========
@@ -387,20 +389,24 @@ and those of the center in at least 1,448, every load met its bound, and
 Open and unchecked
 ------------------
 
-* The row places 457,525 cells (eight tiles of 49,236, the center's 57,810
-  and the row's own 5,827), against about 334,000 in the requirements.
+* The row places 434,393 cells (eight tiles of 46,713, the center's 54,861
+  and the row's own 5,828), against about 334,000 in the requirements.
   The planned sizes were corrected to the first synthesis (specification,
-  Size), and the flow adds 34 to 40% to the synthesized cells in hold,
-  repair, clock and port buffers and taps. signoff/pending lists it.
+  Size), and the flow adds 33% (tile) and 27% (center) to the synthesized
+  cells in hold, repair, clock and port buffers and taps. signoff/pending
+  lists it.
+* Under the virus the tile draws 32.97 mW and the center 36.02 mW, 6.1% and
+  6.3% less than in release 2.0, against the power plan's 10% (run records
+  Power plan and Power attempt 5). signoff/pending lists both.
 * The row is 1,243.404 um long, 14.4 times its height, within about 14
   times as the specification takes it (at most 14.5) but 33 um over the
   plan's budget of 1,210 um (run records Area plan and Area attempt 3).
 * The global routes that go into detailed routing are 1 track over
-  capacity in the tile and 5 in the center (Whole run of layout-7). Both
+  capacity in the tile and 9 in the center (Whole run of layout-8). Both
   blocks then route with no violation, and signoff/pending lists both.
 * Surviving mutants of the sign-off command's draw stay open as weaknesses
-  of the testbench, which is fixed for release 2.0 (Surviving mutants,
-  Release 2.0). The result slots keep the reduction rate only while each sum
+  of the testbench, which is fixed for releases 2.0 and 2.1 (Surviving
+  mutants, Release 2.0). The result slots keep the reduction rate only while each sum
   leaves within two cycles of sum_valid (specification, Lanes), and no run
   measures the rate under stalled sums.
 * The drop in the bumps, the package and the chip above the bump feed

@@ -124,54 +124,53 @@ blocks of L5.
 Last whole run
 --------------
 
-The whole run of layout-7 (L7: make signoff from an empty build folder at
-commit d97e832, release 2.0, at the release bars) gave SIGNOFF PASS at
-every level. Its blocks are the narrower ones of the area recovery (tile
-130.356 um, center 173.556 um) with every hot-spot fix carried, and its row
-is 1,243.404 um long with 49 bump columns. Static drop scales with current,
-so the drop at 1.25 times the virus power is the computed drop scaled by
-1.25, and no run was made at that power. The scaled figures and the sums
-are computed from the reports' figures.
+The whole run of layout-8 (L8: make signoff from an empty build folder at
+commit 6ae3493, release 2.1, at the release bars) gave SIGNOFF PASS at
+every level. Its blocks keep the outlines and hot-spot fixes of release 2.0
+and draw less current under the virus, after the power recovery (Power
+attempt 5). Static drop scales with current, so the drop at 1.25 times the
+virus power is the computed drop scaled by 1.25, and no run was made at
+that power. The scaled figures and the sums are computed from the reports'
+figures.
 
 ======= ===== =========== =========== ========== ==============================================
 level   rail  virus power 1.25 times  share      worst place
 ======= ===== =========== =========== ========== ==============================================
-tile    VDD   0.328%       0.410%      0.5%       _54004_ (0.189, 67.77), 2.29 mV
-tile    VSS   0.353%       0.442%      0.5%       clkbuf_3_3__f_port_clock_core_clk (51.3, 9.72), 2.47 mV
-center  VDD   0.394%       0.493%      0.5%       clkbuf_leaf_1_port_clock_core_clk (1.026, 63.45), 2.76 mV
-center  VSS   0.365%       0.457%      0.5%       rebuffer48865 (0.27, 63.72), 2.56 mV
-row     VDD   1.125%       1.406%      1.9%       u_tile_1 (201.11, 44.685), 7.87 mV
-row     VSS   1.350%       1.688%      1.9%       u_tile_7 (1174.81, 44.685), 9.45 mV
+tile    VDD   0.308%       0.385%      0.5%       hold55357 (0.27, 71.01), 2.16 mV
+tile    VSS   0.325%       0.406%      0.5%       hold54939 (130.086, 58.86), 2.28 mV
+center  VDD   0.378%       0.472%      0.5%       hold62068 (0.243, 63.45), 2.65 mV
+center  VSS   0.345%       0.432%      0.5%       clkbuf_leaf_3_core_clk (69.336, 46.98), 2.42 mV
+row     VDD   1.057%       1.321%      1.9%       u_tile_1 (201.11, 44.685), 7.40 mV
+row     VSS   1.269%       1.586%      1.9%       u_tile_7 (1174.81, 44.685), 8.88 mV
 ======= ===== =========== =========== ========== ==============================================
 
 =============== ===== =========== =========== ===================
 levels          rail  virus power 1.25 times  limit, virus / 1.25
 =============== ===== =========== =========== ===================
-tile and row    VDD   1.453%      1.816%      2.4% / 3%
-tile and row    VSS   1.704%      2.130%      2.4% / 3%
-center and row  VDD   1.519%      1.899%      2.4% / 3%
-center and row  VSS   1.716%      2.145%      2.4% / 3%
+tile and row    VDD   1.365%      1.706%      2.4% / 3%
+tile and row    VSS   1.594%      1.993%      2.4% / 3%
+center and row  VDD   1.435%      1.793%      2.4% / 3%
+center and row  VSS   1.614%      2.018%      2.4% / 3%
 =============== ===== =========== =========== ===================
 
 The drops of the levels add. Each sum adds the worst point of a block to the
 worst point of the row, which lie at different places, so it bounds the drop
 at any point. Every sum is within 3% per rail at 1.25 times the virus power,
-and the largest, 2.145% on VSS through the center, leaves 0.85%. The same
+and the largest, 2.018% on VSS through the center, leaves 0.98%. The same
 run met setup and hold in both modes at SS, TT and FF at every level:
 
 ====== ============== ============== ============== ============== ============== ==============
 level  setup SS       setup TT       setup FF       hold SS        hold TT        hold FF
 ====== ============== ============== ============== ============== ============== ==============
-tile   +14.5 ps       +96.0 ps       +136.4 ps      +25.8 ps       +15.1 ps       +8.3 ps
-center +14.9 ps       +98.6 ps       +143.0 ps      +20.2 ps       +14.3 ps       +7.2 ps
-row    +60.7 ps       +138.1 ps      +179.8 ps      +74.4 ps       +48.9 ps       +28.5 ps
+tile   +14.5 ps       +96.2 ps       +136.9 ps      +25.9 ps       +15.6 ps       +9.3 ps
+center +14.5 ps       +97.5 ps       +142.2 ps      +20.9 ps       +14.1 ps       +8.5 ps
+row    +19.8 ps       +138.6 ps      +180.6 ps      +83.5 ps       +46.3 ps       +26.8 ps
 ====== ============== ============== ============== ============== ============== ==============
 
-Each figure is the least of func and shift mode. The row's worst VSS point
-moved from u_tile_0 to u_tile_7, at the east end, where the 49th bump
-column is the last whose pad fits over the die, so the east end's VSS is
-fed from x = 1,187.5 um. Against the whole run of layout-6 (release 1.0)
-the blocks' worst drop rose from 0.345% to 0.353% (tile) and from 0.356% to
-0.394% (center), with their cells in 20% less area, and the row's from
-1.113% to 1.350%, with 49 bump columns in place of 62. Layout-6 had given
-1.464% and 1.830% for the largest sum, layout-5 1.643% and 2.054%.
+Each figure is the least of func and shift mode. The blocks' worst points
+moved to hold cells at their west and east edges (the link inputs) and to a
+leaf of the center's tree, and their drops fell with their power, from
+0.353% to 0.325% (tile) and from 0.394% to 0.378% (center). The row's fell
+from 1.350% to 1.269%. Layout-7 (release 2.0) had given 1.716% and 2.145%
+for the largest sum, layout-6 1.464% and 1.830%, layout-5 1.643% and
+2.054%.

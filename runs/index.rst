@@ -155,6 +155,15 @@ tile    detail   5, var. (26)   +0.9    0          +8.8     4        0     80.2%
 tile    eco      5, var. (26)   +4.8    0          +8.5     \-       0     80.7%       power-5
 center  detail   5, var. (26)   +12.2   0          +9.7     9        0     77.0%       power-5
 center  eco      5, var. (26)   +12.2   0          +9.0     \-       0     77.0%       power-5
+tile    place    6ae3493 (28)   -64.8   -7.901     (2)      \-       \-    74.6%       layout-8
+tile    clock    6ae3493 (28)   +5.5    0          +10.1    \-       \-    77.8%       layout-8
+tile    detail   6ae3493 (28)   +11.6   0          +8.7     1        0     79.0%       layout-8
+tile    eco      6ae3493 (28)   +8.8    0          +9.8     \-       0     79.9%       layout-8
+center  place    6ae3493 (28)   -50.1   -11.780    (2)      \-       \-    72.2%       layout-8
+center  clock    6ae3493 (28)   +5.6    0          +10.0    \-       \-    76.4%       layout-8
+center  detail   6ae3493 (28)   +12.2   0          +9.7     9        0     77.0%       layout-8
+center  eco      6ae3493 (28)   +12.2   0          +9.0     \-       0     77.0%       layout-8
+row     route    6ae3493 (28)   +20.0   0          +83.9    0        0     \-          layout-8
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -254,6 +263,14 @@ d and e share c's stages up to detail.
 padded with buffers alone), from synthesis at 7 threads, with the row's
 route stage on their views. Attempt 5 is the flow of commit cdc773f.
 
+(27) The record run of layout-8: make signoff with --record from an empty
+build folder at commit cdc773f, at 8 threads. Every stage gave the figures
+of the (28) rows.
+
+(28) The whole run of layout-8, release 2.1: make signoff from an empty
+build folder at commit 6ae3493, at 8 threads, with the release bars.
+Utilization at detail and eco leaves out fill and decap.
+
 Records
 -------
 
@@ -312,4 +329,5 @@ power-4.rst                  the review's findings: recovery under the row's con
                              with a 20 ps floor; delay cells at every stage take the
                              row's setup at the memory-tile inputs
 power-5.rst                  delay cells at the clock stage alone: release 2.1's flow
+layout-8.rst                 the record and release runs of release 2.1
 ============================ ===========================================================

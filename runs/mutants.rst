@@ -195,3 +195,12 @@ row    106   pointer[2] stuck at 1 in the priority order      as row 105 of rele
 "Open, not analyzed" marks a survivor that was neither answered by a run
 nor shown to be unreachable. The testbench is fixed for release 2.0, so no
 run was added for them.
+
+Release 2.1
+-----------
+
+Release 2.1 keeps release 2.0's RTL and testbench, and changes only the
+layout flow. The record run at cdc773f drew the same mutants as the release
+run of release 2.0 and left the same survivors at every level (6 in the
+tile, 7 in the center and 8 in the row, by the numbers above), with 27 of
+30 caught at each level. No run was added for them.

@@ -11,96 +11,114 @@ and registers in [doc/interface.rst](doc/interface.rst).
 
 ![the routed tile](doc/pictures/tile.png)
 
-The routed tile (layout-7), 130.4 um by 80.2 um: input buffers of the west port in
+The routed tile (layout-8), 130.4 um by 80.2 um: input buffers of the west port in
 green, east in yellow, north in cyan and south in magenta, allocator,
 crossbar and output registers in red, reduction lanes in blue, configuration
 and group table in orange. The row is in [doc/pictures/row.png](doc/pictures/row.png).
 
 ## Status
 
-Release 2.0 is commit d97e832. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
+Release 2.1 is commit 6ae3493. `make signoff THREADS=8 SIGNOFF_FLAGS=--release`
 ran from an empty build folder in a fresh clone of it (the whole run of
-layout-7, [runs/layout-7.rst](runs/layout-7.rst)), so the sign-off command
+layout-8, [runs/layout-8.rst](runs/layout-8.rst)), so the sign-off command
 held every level to its release bars against the record in runs/signoff.csv.
 It gives SIGNOFF PASS for the tile (28 checks passed), the center (28)
 and the row (30), and every own check passes in the same run, flat timing
-of the row included. `.ci/run` passed in a fresh clone of d97e832 with an
-empty HOME in 2,147 s.
+of the row included. `.ci/run` passed in a fresh clone of 6ae3493 with an
+empty HOME in 2,207 s.
 
-Release 2.0 recovers area so that the row fits its place in the array. The
-row is 1,243.4 um long, 14.4 times its height, where release 1.0's was
-1,560.4 um (18.1 times). The specification takes the requirements' "about 14
-times" as a length that rounds to 14 times the height, at most 1,252.8 um,
-and the row meets it, 33 um above the plan's budget of 1,210 um. The RTL
-changes keep the function, every rate and latency, LANES = 2 and the
-released testbench, which runs unchanged
-([runs/area-plan.rst](runs/area-plan.rst), attempts 1 to 3 in
-runs/area-1.rst to area-3.rst):
+Release 2.1 lowers the power that the power virus draws, which sets the
+static drop, without changing the RTL, the outline or any port budget. The
+power plan ([runs/power-plan.rst](runs/power-plan.rst)) split release 2.0's
+power by kind, unit and threshold (`make power-budget`), traced the tile's
+SLVT share through the flow (`make slvt-trace`) and judged the levers. Its
+review is in [doc/design_review.rst](doc/design_review.rst) (Q1 to Q7), and
+five attempts are recorded in runs/power-1.rst to power-5.rst. The flow of
+release 2.1:
 
-* the input buffers hold 6 entries in place of 8, because the links between
-  blocks grant a credit in the cycle of the allocator's pop, which brings
-  their round trip to six cycles;
-* at LANES = 2 the reduction unit holds words 2 and 3 of a join in their own
-  registers in place of a queue of two joins, and has 5 result slots in
-  place of 8;
-* the channels between the blocks are 2.7 um wide in place of 5.4 um.
+* pads hold at the clock stage with the kit's delay cells (HB1xp67 to
+  HB4xp67 in LVT) beside LVT buffers, and keeps to buffers in the later
+  repairs, whose wires read hold worse than the routed ones;
+* after the ECO's routing, moves SLVT cells to LVT and then LVT cells to
+  RVT, of the same footprint, where every path keeps 20 ps of setup, with
+  the tile timed under the constants of each of its eight places in the row.
 
-The plan was reviewed before its RTL was committed, and its findings are in
-[doc/design_review.rst](doc/design_review.rst) (A1 to A9). Two project
-checks came with it: `make credit-check` holds one link receiver to the
-credit rule under random limits, and `make ingress-check` measures the chip
-NoC into the center on one channel at full rate. The sign-off bench lists of
-the tile and the row take three runs for mutants in place of second seeds
-([runs/mutants.rst](runs/mutants.rst)).
+By the sign-off command's power check, the tile draws 32.97 mW (35.09 in
+release 2.0), the center 36.02 mW (38.44) and the row 305.4 mW (324.8),
+6.1%, 6.3% and 6.0% less. The plan's target of 10% less in each block is
+missed, and both misses stand in [signoff/pending](signoff/pending) with
+their best figures. Delay cells on the tile's engine and memory-tile inputs
+reach 9.6% in a trial but leave the row +4.2 ps of setup at those pins,
+and in the center 43% of the power is registers that the virus clocks
+every cycle. The plan's other targets are met: SLVT is 10.6% of the tile's
+cells, 5.2% of the center's and 9.8% of the whole row's (26.3%, 12.9% and
+24.3% in release 2.0), and the row places 434,393 cells (457,525). The
+worst figures of the row's flat timing and the tile's slack keep release
+2.0's margins. The center's setup slack is 0.4 ps below release 2.0's, the
+flat timing's setup from the row's ports falls from +37.0 to +32.3 ps, and
+the row's own setup slack from +60.7 to +19.8 ps, at the memory-tile inputs
+whose padding the delay cells lengthened.
 
-The design is not signed off against every target of the specification.
 These items stay open in [signoff/pending](signoff/pending), and the
 hand-off carries them:
 
 * the global route before detailed routing is 1 track over in the tile
-  and 5 in the center; detailed routing ends with no violation;
-* the row places 457,525 cells, against about 334,000 in the requirements
-  (541,079 in release 1.0): the planned sizes were corrected to the
-  first synthesis (specification, Size), and the flow adds 34 to 40% to
-  the synthesized cells in hold, repair, clock and port buffers and taps.
+  and 9 in the center; detailed routing ends with no violation;
+* the row places 434,393 cells, against about 334,000 in the requirements:
+  the planned sizes were corrected to the first synthesis (specification,
+  Size), and the flow adds 33% to the tile's synthesized cells and 27% to
+  the center's in hold, repair, clock and port buffers and taps;
+* the power plan's targets for the blocks, above.
 
 Surviving mutants of the sign-off command's draw stay open as weaknesses
-of the testbench, which is fixed for this release (runs/mutants.rst). Release 1.0 is commit
-79704d6: `git checkout 79704d6` and `make signoff THREADS=8
+of the testbench, which is fixed for this release (runs/mutants.rst).
+Release 2.0 is commit d97e832 and release 1.0 is commit 79704d6:
+`git checkout d97e832` (or 79704d6) and `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in an empty build folder rebuild it, and
-[runs/layout-6.rst](runs/layout-6.rst) records its figures.
+[runs/layout-7.rst](runs/layout-7.rst) and
+[runs/layout-6.rst](runs/layout-6.rst) record their figures.
 
-The RTL of release 2.0 is frozen at commit eea946b. Figures below come from
-the whole run of layout-7 at d97e832 unless a row says otherwise, and
+The RTL is frozen at commit eea946b, as for release 2.0. Figures below come
+from the whole run of layout-8 at 6ae3493 unless a row says otherwise, and
 [runs/index.rst](runs/index.rst) lists every run.
 
-| target | limit | release 2.0 | release 1.0 (79704d6) | run |
-|---|---|---|---|---|
-| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | 100 | bench sustained; netlist-sustained |
-| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | 100 | bench sustained; netlist-sustained |
-| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | 4 | bench latency; netlist-latency |
-| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | 11 | bench latency; netlist-latency |
-| power virus on the final netlists | passes, load asserted | passes at every level; 2.4, 4.4 and 2.4 times the sustained run's toggles (tile, center, row) | passes; 2.3, 4.4, 2.4 | netlist-activity |
-| row length | about 14 x 86.4 um (at most 1,252.8 um as the specification takes it) | 1,243.4 um, 14.4 x, closed | 1,560.4 um, 18.1 x | layout-7 |
-| placed cells of the row | about 334,000 | 457,525, open | 541,079 | signoff placement |
-| tile cells (plan 38,000) | 76,000 (sign-off size check) | 35,161 | 43,199 | synthesis at SS |
-| center cells (plan 30,000) | 60,000 (sign-off size check) | 43,108 | 48,465 | synthesis at SS |
-| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +14.5 / +8.3 ps | +12.6 / +9.0 ps | signoff |
-| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +14.9 / +7.2 ps | +15.3 / +8.9 ps | signoff |
-| setup / hold slack, row on the blocks' views | 0 / 0 | +60.7 / +28.5 ps | +10.6 / +24.7 ps | signoff |
-| static drop, tile, worst rail, virus power | 0.5% | 0.353% (35.1 mW) | 0.345% (38.7 mW) | signoff ir |
-| static drop, center, worst rail, virus power | 0.5% | 0.394% (38.4 mW) | 0.356% (42.9 mW) | signoff ir |
-| static drop, row, worst rail, virus power | 1.9% | 1.350% (324.8 mW) | 1.113% (358.4 mW) | signoff ir |
-| static drop, block and row together, per rail | 2.4% at virus power, 3% at 1.25 x | 1.716%, 2.145% at 1.25 x | 1.464%, 1.830% | layout-7 (runs/hotspots.rst) |
-| flat timing of the row, func SS setup / hold | 0 / 0 | +8.0 / +20.9 ps | +5.7 / +21.6 ps | flat-timing |
-| flat timing, FF hold / skew between blocks | 0 / 20 ps | +7.1 / 16.4 ps | +9.2 / 11.7 ps | flat-timing |
-| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | proved | equiv |
-| outline (die area goal) | tile 13,150, center 16,060, row 134,820 um2 | 10,453 / 13,917 / 107,430 um2 | 13,147 / 16,057 / 134,817 | signoff goals |
-| global route before detailed routing | no overflow | 1 (tile) / 5 (center), open | 4 / 35 | layout-7 |
-| SLVT share, tile / center / whole row | at most 28% | 26.3% / 12.9% / 24.3% | 17.7% / 14.1% / 17.1% | slvt-share |
-| tile utilization after the scan swap / placed | 68% / 76% | 68.1% / 74.6% | 68.3% / 72.8% | utilization |
-| mutants caught, tile / center / row | sign-off's mutants check | 90.0% / 90.0% / 90.0%, pass; survivors in runs/mutants.rst | 86.7% / 90.0% / 90.0% | signoff mutants |
-| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | 100% / 99.6% or more | signoff coverage |
+| target | limit | release 2.1 | release 2.0 (d97e832) | release 1.0 (79704d6) | run |
+|---|---|---|---|---|---|
+| reduction throughput (reduce_rate_pct) | 100 | 100 (RTL and final netlist) | 100 | 100 | bench sustained; netlist-sustained |
+| forward link rate (link_rate_pct) | 100 | 100 (RTL and final netlist) | 100 | 100 | bench sustained; netlist-sustained |
+| forward latency (fwd_latency_cycles) | at most 5 | 4 (RTL and final netlist) | 4 | 4 | bench latency; netlist-latency |
+| reduction latency (reduce_latency_cycles) | at most 11 | 11, LANES = 2 (RTL and final netlist) | 11 | 11 | bench latency; netlist-latency |
+| power virus on the final netlists | passes, load asserted | passes at every level; 2.4, 4.4 and 2.5 times the sustained run's toggles (tile, center, row) | passes; 2.4, 4.4, 2.4 | passes; 2.3, 4.4, 2.4 | netlist-activity |
+| virus power, tile / center / row | power plan: tile 31.6, center 34.6 mW | 32.97 / 36.02 / 305.4 mW, open | 35.09 / 38.44 / 324.8 mW | 38.7 / 42.9 / 358.4 mW | signoff power |
+| leakage at TT, tile / center | \- | 0.111 / 0.072 mW | 0.213 / 0.154 mW | \- | signoff power |
+| row length | about 14 x 86.4 um (at most 1,252.8 um as the specification takes it) | 1,243.4 um, 14.4 x | 1,243.4 um | 1,560.4 um, 18.1 x | layout-8 |
+| placed cells of the row | about 334,000 | 434,393, open | 457,525 | 541,079 | slvt-share |
+| tile cells (plan 38,000) | 76,000 (sign-off size check) | 35,161 | 35,161 | 43,199 | synthesis at SS |
+| center cells (plan 30,000) | 60,000 (sign-off size check) | 43,108 | 43,108 | 48,465 | synthesis at SS |
+| setup / hold slack, tile, both modes, SS TT FF | 0 / 0 | +14.5 / +9.3 ps | +14.5 / +8.3 ps | +12.6 / +9.0 ps | signoff |
+| setup / hold slack, center, both modes, SS TT FF | 0 / 0 | +14.5 / +8.5 ps | +14.9 / +7.2 ps | +15.3 / +8.9 ps | signoff |
+| setup / hold slack, row on the blocks' views | 0 / 0 | +19.8 / +26.8 ps | +60.7 / +28.5 ps | +10.6 / +24.7 ps | signoff |
+| static drop, tile, worst rail, virus power | 0.5% | 0.325% | 0.353% | 0.345% | signoff ir |
+| static drop, center, worst rail, virus power | 0.5% | 0.378% | 0.394% | 0.356% | signoff ir |
+| static drop, row, worst rail, virus power | 1.9% | 1.269% | 1.350% | 1.113% | signoff ir |
+| static drop, block and row together, per rail | 2.4% at virus power, 3% at 1.25 x | 1.614%, 2.018% at 1.25 x | 1.716%, 2.145% | 1.464%, 1.830% | layout-8 (runs/hotspots.rst) |
+| flat timing of the row, func SS setup / hold | 0 / 0 | +8.8 / +22.2 ps | +8.0 / +20.9 ps | +5.7 / +21.6 ps | flat-timing |
+| flat timing, FF hold / skew between blocks | 0 / 20 ps | +9.0 / 16.4 ps | +7.1 / 16.4 ps | +9.2 / 11.7 ps | flat-timing |
+| equivalence of the routed netlists to the RTL | proved | tile, center and row proved | proved | proved | equiv |
+| outline (die area goal) | tile 13,150, center 16,060, row 134,820 um2 | 10,453 / 13,917 / 107,430 um2 | the same | 13,147 / 16,057 / 134,817 | signoff goals |
+| global route before detailed routing | no overflow | 1 (tile) / 9 (center), open | 1 / 5 | 4 / 35 | layout-8 |
+| SLVT share, tile / center / whole row | at most 28% (power plan: 20%) | 10.6% / 5.2% / 9.8% | 26.3% / 12.9% / 24.3% | 17.7% / 14.1% / 17.1% | slvt-share |
+| tile utilization after the scan swap / placed | 68% / 76% | 68.1% / 74.6% | 68.1% / 74.6% | 68.3% / 72.8% | utilization |
+| mutants caught, tile / center / row | sign-off's mutants check | 90.0% / 90.0% / 90.0%, pass; survivors in runs/mutants.rst | 90.0% each | 86.7% / 90.0% / 90.0% | signoff mutants |
+| coverage, lines / branches, every level | 90% / 90% | 100% / 99.6% or more | 100% / 99.6% or more | 100% / 99.6% or more | signoff coverage |
+
+By the power budget at TT (`make power-budget` on the record run's build,
+whose layouts the release run repeats), the tile's virus power splits into
+5.09 mW of clock network, 13.73 of registers, 14.61 of combinational cells
+and 0.11 of leakage (release 2.0: 5.10, 13.72, 16.65, 0.21), and the
+center's into 6.36, 15.60, 14.56 and 0.07 (6.40, 16.05, 16.44, 0.15). Hold
+cells take 0.98 mW of the tile's power (2.42 in release 2.0), in 3,613
+cells (6,431).
 
 ## Building
 
