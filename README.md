@@ -145,6 +145,8 @@ names with their versions. `build/` holds every result and is not committed.
 | `make layout-tile-census` (or center) | inserted cells by kind, hold buffers by what they pad, and a map of global-route overflow |
 | `make pin-orders` | rewrites doc/pins from the routed layouts after a layout change |
 | `make flat-timing slvt-share utilization` | flat timing of the row with every block's parasitics, SLVT share, block utilization |
+| `make power-idle power-budget` | an idle run of the row on the final netlists, then each block's power at TT by kind, unit and threshold at the virus, sustained and idle runs (after `make netlist-activity`) |
+| `make slvt-trace` | the SLVT share of each block at every stage of its flow, with the setup slack of its SLVT cells at the last stage |
 | `make signoff` | everything above from a clean checkout, then the sign-off command at every level and the own checks |
 | `make model` | the Murphi protocol models (outside CI; needs Rumur) |
 | `make ci` | the CI suite, the test command of this repository |
@@ -154,7 +156,7 @@ center and row. Every own check prints a verdict for each key and fails on a
 miss that signoff/pending does not list; each is seen to fail on a bad input
 (`make scan-shift-fault`, `make x-reset FAULT=1`, `make checks-faults`,
 `make equiv-fault`, `make bench-fault`, `make netlist-activity-fault`,
-`make credit-check-fault`, `make ingress-check-fault`).
+`make credit-check-fault`, `make ingress-check-fault`, `make power-budget-fault`).
 The stage gate (flow/stage_gate.py) fails a routed stage on overflow that
 signoff/pending does not list, and failed so on layout-4.
 
