@@ -62,6 +62,90 @@ flat-timing:
 	$(call flat_runs,$(FLAT_DIR),$(FLAT_RUNS),constraints)
 	python3 checks/flat/judge.py $(FLAT_DIR) $(FLAT_RUNS) --views $(FLAT_DIR) $(if $(FLAT_SKEW_LIMIT),--skew-limit $(FLAT_SKEW_LIMIT))
 
+# Paths inside the blocks, each block alone under its own constraints and the
+# constants of its place in the row, against the same endpoints in the flat
+# row. It reads the netlists that flat-timing writes. No endpoint may read
+# more than the margin of its check worse in the row than alone
+# (specification, Hold padding and thresholds).
+COMPARE_DIR := $(CHECKS)/flat-compare
+COMPARE_BLOCKS ?= u_tile_0 u_tile_3 u_center
+COMPARE_RUNS ?= func_ss_setup func_ff_hold shift_ss_setup shift_ff_hold
+COMPARE_COUNT ?= 200
+COMPARE_MARGIN_setup ?= 18.5
+COMPARE_MARGIN_hold ?= 9.0
+compare_margin = $(COMPARE_MARGIN_$(call compare_word,$(1),3))
+
+compare_word = $(word $(2),$(subst _, ,$(1)))
+compare_level = $(if $(filter u_tile_%,$(1)),tile,center)
+compare_env = FLOW_DIR=flow FLOW_HOME=$(FLOW_HOME) THREADS=$(THREADS) RESULTS=$(COMPARE_DIR) \
+	MODE=$(call compare_word,$(1),1) CORNER=$(if $(filter ss,$(call compare_word,$(1),2)),SS,FF) \
+	DELAY=$(if $(filter setup,$(call compare_word,$(1),3)),max,min)
+
+# $(call compare_alone,DIRECTORY,RUN,BLOCK,DETAIL): a run that fails leaves
+# no table, which the comparison counts as a miss
+define compare_alone
+	@$(call compare_env,$(2)) SCOPE=alone LEVEL=$(call compare_level,$(3)) DESIGN=switch_$(call compare_level,$(3)) \
+		BLOCK=$(3) OUT_DIR=$(1)/$(2)/alone $(if $(4),DETAIL_ENDPOINTS=$(1)/$(2)/alone) \
+		NETLIST=$(FLAT_DIR)/switch_$(call compare_level,$(3)).v \
+		SPEF=$(CHECK_LAYOUT)/$(call compare_level,$(3))/$(CHECK_STAGE)/layout.spef \
+		SDC=constraints/$(call compare_level,$(3))_$(call compare_word,$(2),1).sdc \
+		$(PNR) -exit checks/flat/compare.tcl > $(1)/$(2)/alone/$(3).log 2>&1 || tail -n 5 $(1)/$(2)/alone/$(3).log
+
+endef
+
+# $(call compare_flat,DIRECTORY,RUN,SDC_DIRECTORY,DETAIL)
+define compare_flat
+	@$(flat_env) $(call compare_env,$(2)) SCOPE=flat BLOCKS="$(COMPARE_BLOCKS)" \
+		OUT_DIR=$(1)/$(2)/flat $(if $(4),DETAIL_ENDPOINTS=$(1)/$(2)/flat) \
+		SDC=$(3)/row_$(call compare_word,$(2),1).sdc CENTER_SDC=constraints/center_$(call compare_word,$(2),1).sdc \
+		TILE_DATABASE=$(CHECK_LAYOUT)/tile/$(CHECK_STAGE)/layout.odb \
+		CENTER_DATABASE=$(CHECK_LAYOUT)/center/$(CHECK_STAGE)/layout.odb \
+		ROW_DATABASE=$(CHECK_LAYOUT)/row/route/layout.odb \
+		$(PNR) -exit checks/flat/compare.tcl > $(1)/$(2)/flat/flat.log 2>&1 || tail -n 5 $(1)/$(2)/flat/flat.log
+
+endef
+
+# $(call compare_run,DIRECTORY,RUN,SDC_DIRECTORY): the first pass times
+# every endpoint, the second expands the paths that the first selects
+define compare_run
+	@rm -rf $(1)/$(2)
+	@mkdir -p $(1)/$(2)/alone $(1)/$(2)/flat
+	$(foreach block,$(COMPARE_BLOCKS),$(call compare_alone,$(1),$(2),$(block),))
+	$(call compare_flat,$(1),$(2),$(3),)
+	@python3 checks/flat/compare.py --alone $(1)/$(2)/alone --flat $(1)/$(2)/flat --blocks $(COMPARE_BLOCKS) \
+		--run $(2) --count $(COMPARE_COUNT) --margin 0 --select
+	$(foreach block,$(COMPARE_BLOCKS),$(call compare_alone,$(1),$(2),$(block),detail))
+	$(call compare_flat,$(1),$(2),$(3),detail)
+
+endef
+
+compare_judge = python3 checks/flat/compare.py --alone $(1)/$(2)/alone --flat $(1)/$(2)/flat \
+	--blocks $(COMPARE_BLOCKS) --run $(2) --count $(COMPARE_COUNT) --margin $(3) --report $(1)/$(2).rpt
+
+flat-compare:
+	$(foreach run,$(COMPARE_RUNS),$(call compare_run,$(COMPARE_DIR),$(run),constraints))
+	@failed=0; $(foreach run,$(COMPARE_RUNS),$(call compare_judge,$(COMPARE_DIR),$(run),$(call compare_margin,$(run))) || failed=1;) \
+		exit $$failed
+
+# The comparison must fail on the row timed at 660 ps against the blocks at
+# 680 ps with no margin, and on a flat run whose table of the center is
+# missing.
+COMPARE_FAULT_DIR := $(COMPARE_DIR)-faults
+
+flat-compare-fault:
+	@rm -rf $(COMPARE_FAULT_DIR)
+	@mkdir -p $(COMPARE_FAULT_DIR)/sdc
+	sed 's/-period 680 /-period 660 /' constraints/row_func.sdc > $(COMPARE_FAULT_DIR)/sdc/row_func.sdc
+	$(call compare_run,$(COMPARE_FAULT_DIR),func_ss_setup,$(COMPARE_FAULT_DIR)/sdc)
+	$(call compare_judge,$(COMPARE_FAULT_DIR),func_ss_setup,0) --pending /dev/null > $(COMPARE_FAULT_DIR)/period.log || true
+	grep '^FAIL     flat-compare-func-ss-setup-u_tile_0: [1-9][0-9]* of [0-9]* endpoints read more than 0.0 ps worse' \
+		$(COMPARE_FAULT_DIR)/period.log
+	rm $(COMPARE_FAULT_DIR)/func_ss_setup/flat/u_center.ends
+	$(call compare_judge,$(COMPARE_FAULT_DIR),func_ss_setup,0) --pending /dev/null > $(COMPARE_FAULT_DIR)/missing.log || true
+	grep '^FAIL     flat-compare-func-ss-setup-u_center: not compared: .*u_center.ends is missing' \
+		$(COMPARE_FAULT_DIR)/missing.log
+	@echo "the comparison failed on each bad input"
+
 # SLVT share at every level
 SLVT_LIMIT ?=
 slvt_share = python3 checks/slvt_share.py --tile $(CHECK_LAYOUT)/tile/final.def \
@@ -224,4 +308,6 @@ checks-faults:
 	grep '^FAIL     [a-z]*-utilization: [0-9.]*% placed' $(FAULT_DIR)/utilization.log
 	@echo "every check failed on its bad input"
 
-.PHONY: flat-timing slvt-share utilization power-budget power-budget-fault slvt-trace own-checks checks-faults
+.PHONY: flat-timing flat-compare flat-compare-fault slvt-share utilization power-budget power-budget-fault slvt-trace own-checks checks-faults
+
+include checks/delay_cells/delay_cells.mk
