@@ -28,3 +28,8 @@ set port_clock_pins {core_clk}
 # before detailed routing was still 73 tracks over along the NoC pins and
 # under the gated clock trees' roots, and at 0.55 it is 10.
 set place_density 0.55
+
+# The center reads within 0.7 ps of itself in the row's flat timing (the flat
+# comparison), so its recovery keeps 16 ps, above the 14.5 ps of setup that
+# release 2.1 signed off, where the tile keeps 25 ps (Spares attempt 4).
+set recovery_slack_floor 16.0

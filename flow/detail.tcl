@@ -10,7 +10,17 @@ adjust_routing_layers
 # repair on global routes
 global_route
 estimate_parasitics -global_routing
+if {[info exists detail_hold_credit]} {
+  foreach {ports credit} $detail_hold_credit {
+    set_input_delay -clock core_clk -min $credit [get_ports $ports -filter "direction == input"]
+  }
+}
 repair_setup_and_hold
+if {[info exists detail_hold_credit]} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+}
 
 # fill and decap go in ahead of the router, which then routes around them
 filler_placement $filler_cells

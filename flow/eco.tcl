@@ -23,6 +23,20 @@ foreach inst [$block getInsts] {
 # so repair may spend it.
 global_route -start_incremental
 
+# Registers that launch a path to an output port keep their size. Sized up
+# with the rest, a west output register of the center went from 14.6 to 8.0
+# ps of hold, with no room for a pad within the setup margin (Spares attempt
+# 2).
+set output_registers {}
+foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
+  if {[get_property [get_lib_cells -of_objects $cell] is_sequential] == 1
+      && ![[$block findInst [get_full_name $cell]] isDoNotTouch]} {
+    lappend output_registers $cell
+  }
+}
+set_dont_touch $output_registers
+puts "eco: [llength $output_registers] output registers keep their size"
+
 # slew on the extracted wires: one 105 um net from an INVx2 in the center
 # reached 390 ps at SS, over the 320 ps limit, with no miss in the estimate
 repair_design -slew_margin $eco_slew_margin
@@ -78,6 +92,7 @@ set_dont_use $hold_dont_use
 repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -setup_margin $eco_setup_margin
 unset_dont_use $hold_dont_use
 set_dont_use $dont_use
+unset_dont_touch $output_registers
 detailed_placement
 
 # every net of a new, resized or moved cell is routed again

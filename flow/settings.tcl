@@ -104,18 +104,45 @@ set setup_margin 0.0
 
 # ECO on the routed blocks
 set eco_setup_margin 3.0
-set eco_hold_margin 2.0
+# The ECO pads the ends under its hold margin. At 2 ps the blocks kept 8.8 ps
+# (tile) and 8.4 ps (center) of hold at sign-off, under release 2.1's figures
+# (Spares attempt 1).
+set eco_hold_margin 11.0
 set eco_slew_margin 10
 set eco_swap_margin 10.0
 set eco_area_per_period 30
 # Recovery on the routed block: SLVT cells take their LVT twins, then LVT
 # cells their RVT twins, where every path through them keeps the floor, the
-# cells with the most slack first. The floor leaves room for the row's flat
-# timing, which read -1.2 ps inside tile 0 after a recovery that kept 7.7 ps
-# in the tile alone, and +11.8 ps with this floor (Power attempt 4).
+# cells with the most slack first. The floor is the setup margin of the
+# blocks against the row's flat timing, 18.5 ps, and 1.5 ps more. The router's
+# timer times gate inputs that it finds to carry one signal as switching
+# together, and in the row it finds such inputs in tile 0 that the tile alone
+# does not have (specification, Hold padding and thresholds).
 set recovery_modes {slower_threshold regular_threshold}
 set recovery_slack_floor 20.0
 set recovery_tiers {60 40 25}
+
+# spare cells
+# Clusters on a grid over the core, placed after global placement and held
+# out of repair, recovery, scan and the tree. Every input is tied low, so a
+# spare draws leakage alone. The mix and the pitch are derived in the
+# specification (Spare cells).
+set spare_kinds {
+  DFFHQNx1_ASAP7_75t_L 2
+  NAND2x1_ASAP7_75t_L 2
+  NOR2x1_ASAP7_75t_L 2
+  AOI21x1_ASAP7_75t_L 1
+  OAI21x1_ASAP7_75t_L 1
+  AOI22x1_ASAP7_75t_L 1
+  OAI22x1_ASAP7_75t_L 1
+  XOR2x1_ASAP7_75t_L 1
+  INVx2_ASAP7_75t_L 2
+  BUFx2_ASAP7_75t_L 1
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_fanout 16
+set spare_pitch {14.4 16.2}
+set spare_reach 20.0
 
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
@@ -140,8 +167,8 @@ set hold_dont_use {*_ASAP7_75t_R *_ASAP7_75t_SL}
 # 13 ps worse on the tile's south inputs, and a delay cell added there took
 # 52 ps of the setup that the row needs at those pins.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-# the margin leaves room for flat timing of the row, which reads hold inside
-# a block a few ps worse than the block alone
+# the margin covers the hold margin of the blocks against the row's flat
+# timing, 9 ps (specification, Hold padding and thresholds)
 set hold_margin 10.0
 
 # port registers

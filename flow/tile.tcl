@@ -25,6 +25,24 @@ set south_pin_pitch 0
 set place_setup_margin 5.0
 set setup_margin 20.0
 
+# The global routes read hold at the engine and memory-tile inputs 9 ps or
+# more worse than the routed wires: padded to the hold margin on them, the
+# south inputs kept 19.1 ps at FF once routed, and the row's setup at those
+# pins fell from +20.0 to +17.9 ps. The detail stage repairs them against this
+# minimum input delay, 9 ps above the constraints' 5 ps, and the ECO pads
+# whatever then misses on the extracted wires (Spares attempt 2).
+set detail_hold_credit {{north_* south_*} 14}
+
+# In the row the router's timer reads some paths of tile 0 up to 15.2 ps
+# worse than the tile alone (specification, Hold padding and thresholds),
+# and with the blocks' recovery floor of 20 ps the row's flat timing kept
+# 7.1 ps there. The tile keeps 25 ps. With fewer cells on the slower
+# threshold, a scan path then kept 9.4 ps of hold once routed, after the ECO
+# had padded it to 11 ps on the global routes, so the tile's ECO pads to 13 ps
+# (Spares attempt 3).
+set recovery_slack_floor 25.0
+set eco_hold_margin 13.0
+
 # The row ties off the west link of tile 0 and the east link of tile 7. In
 # function mode the input registers of such a link then hold constants,
 # which select slower arcs of the cells behind them: tile 0 read 31 ps worse
