@@ -26,8 +26,10 @@ def settings_limit():
 
 
 def components(path):
-    """Masters of the placed components of a DEF file, with their counts."""
+    """Masters of the placed components of a DEF file, with their counts,
+    and the number of spare cells among them."""
     masters = collections.Counter()
+    spares = 0
     inside = False
     declared = None
     with open(path, encoding="utf-8") as lines:
@@ -43,13 +45,17 @@ def components(path):
             match = re.match(r"\s*- (\S+) (\S+)", line)
             if match:
                 masters[match.group(2)] += 1
+                if match.group(1).startswith("spare_"):
+                    spares += 1
     if declared is None or sum(masters.values()) != declared:
         raise ValueError(f"{path}: read {sum(masters.values())} components, the file declares {declared}")
-    return masters
+    return masters, spares
 
 
-def flavor_counts(masters):
+def flavor_counts(listing):
+    masters, spares = listing
     counts = collections.Counter()
+    counts["spare"] = spares
     blocks = collections.Counter()
     for master, count in masters.items():
         if master in BLOCKS:
@@ -113,11 +119,14 @@ def main():
         for name, counts in rows:
             out.write(f"slvt_{name}_pct {100 * share(counts)[0]:.2f}\n")
         out.write("\n")
-        out.write(f"{'level':<8} {'cells':>9} {'RVT':>9} {'LVT':>9} {'SLVT':>9} {'fill, decap, tap':>17}\n")
+        # spares are placed cells of the kit, counted among the cells and
+        # apart, so that the functional count stands beside the total
+        out.write(f"{'level':<8} {'cells':>9} {'RVT':>9} {'LVT':>9} {'SLVT':>9} {'fill, decap, tap':>17}"
+                  f" {'spares':>7} {'functional':>10}\n")
         for name, counts in rows:
             total = share(counts)[1]
             out.write(f"{name:<8} {total:>9} {counts['RVT']:>9} {counts['LVT']:>9} {counts['SLVT']:>9}"
-                      f" {counts['physical']:>17}\n")
+                      f" {counts['physical']:>17} {counts['spare']:>7} {total - counts['spare']:>10}\n")
         out.write("\nrow: its own cells and those of its blocks, "
                   + ", ".join(f"{count} x {block}" for block, count in sorted(levels["row"][1].items())) + "\n")
 

@@ -15,6 +15,9 @@ proc instance_kind {inst} {
   set name [$inst getName]
   set master [$inst getMaster]
   set type [$master getType]
+  if {[string match spare_* $name]} {
+    return spare
+  }
   if {$type eq "CORE_WELLTAP"} {
     return tap
   }
@@ -158,6 +161,23 @@ foreach inst [$block getInsts] {
 
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+
+# spares, tie cells included, beside the functional cells
+set spare_ties 0
+foreach inst [$block getInsts] {
+  if {[string match spare_*_tie_* [$inst getName]]} {
+    incr spare_ties
+  }
+}
+set functional 0
+set functional_area 0.0
+foreach kind [dict keys $kinds] {
+  if {$kind ni {spare tap fill decap}} {
+    incr functional [dict get $kinds $kind]
+    set functional_area [expr {$functional_area + [dict get $areas $kind]}]
+  }
+}
+
 set out [open $results/$stage/census.rpt w]
 puts $out "level $level"
 puts $out "stage $stage"
@@ -166,7 +186,12 @@ puts $out ""
 puts $out [format "%-16s %8s %10s %7s" kind cells area_um2 core_pct]
 foreach kind [lsort [dict keys $kinds]] {
   set area [dict get $areas $kind]
-  puts $out [format "%-16s %8d %10.1f %6.2f%%" $kind [dict get $kinds $kind] $area [expr {100.0 * $area / $core_area}]]
+  set line [format "%-16s %8d %10.1f %6.2f%%" $kind [dict get $kinds $kind] $area [expr {100.0 * $area / $core_area}]]
+  if {$kind eq "spare"} {
+    append line [format "  %d tie cells, beside %d functional cells of %.1f um2 (%.2f%% of their area)" \
+      $spare_ties $functional $functional_area [expr {100.0 * $area / $functional_area}]]
+  }
+  puts $out $line
 }
 puts $out ""
 puts $out "hold buffers by source and sink"

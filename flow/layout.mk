@@ -8,7 +8,7 @@ ABSTRACT_STAGE ?= place
 BLOCK_SCRIPTS := flow/settings.tcl flow/common.tcl
 FLOORPLAN_SCRIPTS := $(BLOCK_SCRIPTS) flow/floorplan.tcl flow/scan_swap.tcl
 GRID_SCRIPTS := $(BLOCK_SCRIPTS) flow/grid.tcl flow/pins.tcl flow/pin_rules.tcl
-PLACE_SCRIPTS := $(BLOCK_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/port_registers.tcl
+PLACE_SCRIPTS := $(BLOCK_SCRIPTS) flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/port_registers.tcl flow/spares.tcl
 
 layout_env = LEVEL=$(1) DESIGN=$(2) NETLIST=$(3) SDC=$(4) RESULTS=$(LAYOUT)/$(1) \
 	FLOW_DIR=flow THREADS=$(THREADS) FLOW_HOME=$(FLOW_HOME)
@@ -113,6 +113,41 @@ check-floorplan-center: check-floorplan-tile
 check-floorplan: check-floorplan-tile check-floorplan-center check-floorplan-row
 
 .PHONY: check-floorplan
+
+# spares after the ECO, against their places in the placed design
+check-spares-%: $(LAYOUT)/%/eco/layout.odb
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk defines it"; exit 1; }
+	$(call check_env,$*,$*) CHECK_STAGE=eco $(PNR) -exit flow/check_floorplan.tcl 2>&1 \
+		| tee $(LAYOUT)/$*/eco/check.log | grep -E '^(pass|FAIL) '
+
+check-spares: check-spares-tile check-spares-center
+
+.PHONY: check-spares
+
+# The spare checks must fail on two copies of the tile's placed design, one
+# with a spare taken out of a cluster and one with a spare output on a net.
+SPARE_FAULT_DIR := $(LAYOUT)/tile/spare-faults
+spare_fault_env = LEVEL=tile DESIGN=tile RESULTS=$(SPARE_FAULT_DIR)/$(1) FLOW_DIR=flow THREADS=$(THREADS) \
+	FLOW_HOME=$(FLOW_HOME) CHECK_STAGE=place DATABASE=$(LAYOUT)/tile/place/layout.odb FAULT=$(1) \
+	FAULTY=$(SPARE_FAULT_DIR)/$(1)/place/layout.odb
+
+check-floorplan-fault: $(LAYOUT)/tile/place/layout.odb
+	@test -n "$(PNR)" || { echo "PNR is not set: tools/tools.mk defines it"; exit 1; }
+	@rm -rf $(SPARE_FAULT_DIR)
+	@mkdir -p $(SPARE_FAULT_DIR)
+	$(call spare_fault_env,removed) $(PNR) -exit flow/spare_fault.tcl > $(SPARE_FAULT_DIR)/removed.log 2>&1 \
+		|| { tail -n 5 $(SPARE_FAULT_DIR)/removed.log; exit 1; }
+	$(call spare_fault_env,removed) $(PNR) -exit flow/check_floorplan.tcl > $(SPARE_FAULT_DIR)/removed/check.log 2>&1 || true
+	grep '^FAIL  spare_mix: 1 clusters off the mix and 0 spares of no kind 0:' $(SPARE_FAULT_DIR)/removed/check.log
+	grep '^FAIL tile place: ' $(SPARE_FAULT_DIR)/removed/check.log
+	$(call spare_fault_env,loaded) $(PNR) -exit flow/spare_fault.tcl > $(SPARE_FAULT_DIR)/loaded.log 2>&1 \
+		|| { tail -n 5 $(SPARE_FAULT_DIR)/loaded.log; exit 1; }
+	$(call spare_fault_env,loaded) $(PNR) -exit flow/check_floorplan.tcl > $(SPARE_FAULT_DIR)/loaded/check.log 2>&1 || true
+	grep '^FAIL  spare_outputs: 1 spare outputs loaded' $(SPARE_FAULT_DIR)/loaded/check.log
+	grep '^FAIL tile place: ' $(SPARE_FAULT_DIR)/loaded/check.log
+	@echo "the spare checks failed on both faulty copies"
+
+.PHONY: check-floorplan-fault
 
 # row, on the routed blocks' views at SS
 ROW_LEFS := $(BUILD)/handoff/tile/switch_tile.lef $(BUILD)/handoff/center/switch_center.lef

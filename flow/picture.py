@@ -43,6 +43,7 @@ COLORS = {
     "block": (70, 70, 90),
     "block_edge": (160, 160, 180),
     "clock": (255, 255, 255),
+    "spare": (255, 255, 150),
 }
 
 
@@ -207,6 +208,7 @@ def fill(left, bottom, right, top, rgb):
 
 
 block_designs = {}
+spares = []
 
 
 def draw_cells(design, level, offset_x=0, offset_y=0):
@@ -232,6 +234,9 @@ def draw_cells(design, level, offset_x=0, offset_y=0):
             continue
         if "SPACER" in kind or "WELLTAP" in kind or "ENDCAP" in kind or master_name.startswith(("FILLER", "DECAP", "TAPCELL")):
             continue
+        if name.startswith("spare_"):
+            spares.append((x, y, x + size_x, y + size_y))
+            continue
         fill(x, y, x + size_x, y + size_y, COLORS[color.get(name, "logic")])
     return color
 
@@ -243,5 +248,9 @@ for left, bottom, right, top in design["clock_wires"]:
     fill(min(left, right) - step * units, min(bottom, top) - step * units,
          max(left, right) + step * units, max(bottom, top) + step * units, COLORS["clock"])
 
+# spare cells over the tree, so that every cluster shows
+for left, bottom, right, top in spares:
+    fill(left, bottom, right, top, COLORS["spare"])
+
 write_png(picture, width, height, pixels)
-print(f"{picture}: {width} by {height} pixels, {len(design['components'])} instances")
+print(f"{picture}: {width} by {height} pixels, {len(design['components'])} instances, {len(spares)} spare cells")

@@ -23,6 +23,7 @@ dict for {key registers} [port_registers $block] {
 }
 
 set groups {}
+set port_band_boxes {}
 dict for {side registers} $sides {
   set area 0
   foreach inst $registers {
@@ -59,6 +60,7 @@ dict for {side registers} $sides {
   set region [odb::dbRegion_create $block port_band_$side]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
+  lappend port_band_boxes $box
   set group [odb::dbGroup_create $region port_band_$side]
   foreach inst $registers {
     $group addInst $inst
@@ -92,6 +94,8 @@ dict for {side group} $groups {
   odb::dbGroup_destroy $group
   odb::dbRegion_destroy $region
 }
+source $::env(FLOW_DIR)/spares.tcl
+global_connect
 detailed_placement
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
