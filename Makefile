@@ -190,7 +190,7 @@ ci-function: $(addprefix ci-function-,$(LEVELS))
 
 ci-flow: synth
 	$(MAKE) layout-tile-eco layout-center-eco
-	$(MAKE) layout-row-route check-floorplan
+	$(MAKE) layout-row-route check-floorplan check-spares check-floorplan-fault
 	python3 flow/stage_gate.py $(BUILD)/layout/tile/eco/eco.rpt \
 		$(BUILD)/layout/center/eco/eco.rpt $(BUILD)/layout/row/route/route.rpt
 	python3 flow/stage_gate.py --only overflow $(BUILD)/layout/tile/detail/detail.rpt \
@@ -218,7 +218,7 @@ FORCE:
 
 # sign-off: every level to GDS and views, the sign-off command on each level
 # in turn, then the project's own checks; every part runs, and any miss fails
-OWN_CHECKS := credit-check ingress-check scan-shift x-reset netlist-latency netlist-activity flat-timing slvt-share utilization equiv
+OWN_CHECKS := credit-check ingress-check scan-shift x-reset netlist-latency netlist-activity flat-timing flat-compare slvt-share utilization equiv delay-cells check-spares
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the figures, and SIGNOFF_FLAGS=--release holds every level to the release
 # bars against that record
