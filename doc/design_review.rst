@@ -217,7 +217,7 @@ equivalence and DRC checks run on the trials.
      - fix
      - covered by
    * - Q1
-     - The SLVT recovery kept only the worst slack of the tile under its tied links, 7.7 ps, so paths far from critical fell to it. The row's flat timing then read 0.4 ps inside tile 0 (release 2.0: 8.0 ps) and 6.4 ps inside the center (13.6 ps). One path of tile 0 read 14.8 ps alone and 17.7 ps less in the row, in one AO332 arc, for a reason not found.
+     - The SLVT recovery kept only the worst slack of the tile under its tied links, 7.7 ps, so paths far from critical fell to it. The row's flat timing then read 0.4 ps inside tile 0 (release 2.0: 8.0 ps) and 6.4 ps inside the center (13.6 ps). One path of tile 0 read 14.8 ps alone and 17.7 ps less in the row, in one AO332 arc, for a reason then not found (the router's joint-input model, found in the review of release 2.1, B1).
      - high
      - A swap is kept only when every path through it, and through the cells that share its nets, keeps 25 ps in every scenario, and a tier that leaves any scenario worse than before, under 25 ps, goes back whole. The tile is timed under the constants of all eight places in the row (col_id, and the outer link with its credit inputs).
      - Power attempt 4. Flat timing of the row at SS and FF in the release run.
@@ -251,3 +251,41 @@ equivalence and DRC checks run on the trials.
      - low
      - Plan corrected.
      - Read.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 was read as a block owner's hand-off. The findings below were
+taken up in release 2.2 with the runs named, besides its spare cells
+(specification, Spare cells and Metal-only ECO).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The tile's own timing did not bound the row's flat timing of the same tile. With a recovery that kept 7.7 ps in the tile alone, the row read -1.2 ps inside tile 0, and a 20 ps floor hid the gap without a derivation.
+     - high
+     - The router's timer times inputs of a gate that it finds to carry one signal as switching together, and in the row it finds such inputs in tile 0 (the AO332x1 arc of Q1: 79.6 ps alone, 97.4 ps in the row). With that model off, every endpoint of tile 0 agrees within 0.04 ps. The sign-off command's timer has no such model and no constraint can carry it, so the margins are derived in the specification (Hold padding and thresholds): 18.5 ps of setup and 9.0 ps of hold. The tile's recovery floor is 25 ps, which keeps the row's flat setup above release 2.1's, and the blocks pad hold to 10 ps. The blocks' output load of 5 fF at FF reads the loops through the port buffers up to 5.9 ps better than the row, within the hold margin. A minimum load of 0 was not taken into the constraints (specification, Hold padding and thresholds).
+     - ``make flat-compare`` (tiles 0 and 3 and the center, worst 200 endpoints arc by arc, func and shift, in make signoff). Spares attempts 2 and 3.
+   * - B2
+     - The flow pads hold with the kit's HB1xp67 to HB4xp67, which the platform's dont-use list bars, with no written reason for the bar or run that shows it does not bite.
+     - medium
+     - The bar guards against pin access in detailed routing, by the platform's own history. The cells' pins take as many M2 tracks as a BUFx2's, their loads and slews stay under Liberty's limits at SS and FF, no pin lacks an access point, and no router or sign-off item names them (specification, Hold padding and thresholds).
+     - ``make delay-cells`` (in make signoff), ``make delay-cells-access`` (release 2.1's layouts), ``make delay-cells-fault``.
+   * - B3
+     - The global route before detailed routing was 1 track over in the tile and 9 in the center.
+     - medium
+     - Not cleared. The overflow lies on a few gcell edges, one track each, at the tile's many-pin AO and OA cells beside the large clock buffers under the M5 pairs and at the center's NoC pins. Detailed routing ends with no violation. The rows stay on the pending list with release 2.2's figures.
+     - Spares attempts 1 and 2 (census of the detail stage), layout-9.
+   * - B4
+     - The row's own setup at the memory-tile inputs fell from +60.7 to +19.8 ps in release 2.1, and the spares must not lower it.
+     - low
+     - The repair on global routes pads the tile's engine and memory-tile inputs against a minimum input delay of 14 ps, since the global routes read their hold at least 9 ps worse than the routed wires.
+     - Spares attempt 2, layout-9 (the row's sign-off slack).
+

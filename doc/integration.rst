@@ -296,6 +296,29 @@ Three runs time the ports:
 * The sign-off command on each block times the block's budgets of the
   specification, in both modes at SS, TT and FF.
 
+Paths inside the blocks were compared between each block alone and the
+flat row (``make flat-compare``, ``build/checks/flat-compare/``) with the
+layouts of release 2.1. The margins that bound the differences are derived
+in the specification (Hold padding and thresholds). The figures below are
+those of func mode. In shift mode the largest setup loss is 0.15 ps and the
+largest hold loss 5.5 ps, at the port buffers.
+
+=========== ================ ================ ================ ================
+block       worst setup, SS  largest loss,    worst hold, FF   largest loss,
+            alone and flat   setup            alone and flat   hold
+=========== ================ ================ ================ ================
+u_tile_0    +8.8 ps          14.4 ps          +9.8 ps          8.6 ps
+u_tile_3    +8.8 ps          0.04 ps          +9.8 ps          5.1 ps
+u_center    +12.2 ps         0.65 ps          +9.0 ps          4.9 ps
+=========== ================ ================ ================ ================
+
+The hold losses of tile 3 and the center are those of the loops from a
+port register through its port buffer back into the block, which the
+blocks time with the 5 fF output load of setup. With no load on the
+outputs at FF they fall to 0.01 and 3.3 ps in the comparison, and the
+block constraints were not changed (specification, Hold padding and
+thresholds).
+
 Worst slack on the port paths in the flat timing
 (``build/checks/flat/func_ss.rpt`` and ``func_ff.rpt``, func mode):
 
@@ -421,7 +444,9 @@ Open and unchecked
   sample of windows (36 of 126 in the tile, 36 of 162 in the center, 225 of
   1,125 in the row).
 * Flat timing was not run at TT, and the row's timing models were not
-  compared with flat timing of the row.
+  compared with flat timing of the row. The blocks alone were compared with
+  the flat row for tiles 0 and 3 and the center only, at SS for setup and at
+  FF for hold.
 * scan_en is held by case analysis in both modes, so its change between
   shift and capture is not timed at the row.
 * No test patterns were generated, and no fault coverage is measured.

@@ -670,15 +670,161 @@ so the later repairs, whose wires read hold worse than the routed ones, keep
 to buffers and leave the engine and memory-tile inputs the setup that the
 row needs at their pins.
 
+The platform's configuration bars every ``*xp*`` and ``*x1p*`` cell of the
+kit, the delay cells among them, with the comment that the list eases
+congestion. The flow's reference (Variables for the OpenROAD Flow Scripts,
+DONT_USE_CELLS) gives its purpose as easier pin access in detailed routing,
+and the platform's first list named HB1xp to HB4xp among the cells of
+strength 1 and below that have difficult pin access (quoted in "Allow asap7
+x1 cells", OpenROAD-flow-scripts). The bar therefore guards against pins
+that the router cannot reach in the 7.5-track row. The kit gives no other
+ground for it. Neither its LEF nor its Liberty carries a current limit, so
+electromigration cannot be judged from them, and the delay cells' tables
+cover the same input slews (5 to 320 ps) as the other cells, with
+max_capacitance at the last load of the table. The cells are weak, though.
+Their max_capacitance is a quarter of a BUFx2's, and at SS a load well below
+it takes the output past the 320 ps max_transition of every input of the
+kit. The layout settings keep the platform's bar and lift it for the delay
+cells alone in the clock stage's hold repair.
+
+================ ======== ========= ================ ================ ===========
+cell (LVT)       width    area      max_capacitance  load for 320 ps  M2 tracks
+                 (um)     (um2)     (fF)             at SS (fF)       A / Y
+================ ======== ========= ================ ================ ===========
+HB1xp67          0.216    0.0583    23.04            18.3             4 / 6
+HB2xp67          0.270    0.0729    23.04            18.3             4 / 6
+HB3xp67          0.324    0.0875    23.04            18.2             4 / 6
+HB4xp67          0.378    0.1021    23.04            18.1             3 / 6
+BUFx2            0.270    0.0729    92.16            54.7             4 / 6
+================ ======== ========= ================ ================ ===========
+
+The load for 320 ps is read from the Liberty slew table at a 20 ps input
+slew. The last column counts the M2 tracks of a row on which a V1 cut lands
+inside the pin's M1 with its enclosure. By that count the delay cells' pins
+are as easy to reach as those of the BUFx2 that pads hold in the later
+repairs.
+
+Every risk above is measured on the routed blocks. ``make delay-cells`` times
+each delay cell of the tile and the center after the ECO, in both modes at SS
+and FF. It fails where the slew at a delay cell's input, its output or any of
+its loads is over Liberty's max_transition (or, at a port, over the SDC's
+40 ps), where its load is over its max_capacitance, where a path through it
+misses setup or hold, and where the timer's list of limit violators, the
+router's logs and violation reports, or an item of the sign-off command's
+drc, routing and electrical checks that did not pass names it.
+``make delay-cells-access`` runs OpenROAD's pin access analysis on the
+routed layout and fails on any delay-cell pin without an access point. It
+takes 13 to 14 minutes a block on three threads, so it stands apart.
+
+These runs on layout-8 (release 2.1 at 6ae3493) show that the bar does not
+bite in these blocks. The slews, loads and slacks below come from the
+layout's own extraction in func mode. Shift mode gives the same slews and
+hold slacks, with more than 7.5 ns of setup slack.
+
+=============================================== ======================= =======================
+figure                                          tile                    center
+=============================================== ======================= =======================
+delay cells (HB1 / HB2 / HB3 / HB4)             2,322                   2,596
+                                                (264 / 18 / 930 /       (622 / 83 / 576 /
+                                                1,110)                  1,315)
+driven by another delay cell                    1,495                   1,407
+worst slew at SS, of 320 ps                     181.3 ps (input)        191.8 ps (load)
+worst slew at FF, of 320 ps                     114.9 ps (input)        105.8 ps (input)
+99th percentile slew at SS, input and output    69.5 ps, 52.3 ps        106.7 ps, 125.0 ps
+worst load at SS and FF, of 23.04 fF            6.86 fF, 7.54 fF        10.40 fF, 11.56 fF
+largest fanout, longest output wire             7, 21.7 um              13, 26.8 um
+worst hold slack through one, SS and FF         26.3 ps, 10.8 ps        22.2 ps, 9.6 ps
+worst setup slack through one, SS and FF        26.5 ps, 149.1 ps       13.2 ps, 143.8 ps
+pins without an access point                    0 of 4,644              0 of 5,192
+router violations or log lines naming one       0                       0
+sign-off items naming one                       6, all passed           6, all passed
+=============================================== ======================= =======================
+
+The sign-off items that name a delay cell are the electrical check's worst
+loads, which in both blocks are delay cells (hold53075 in the tile and
+hold58967 in the center). The same check with the sign-off command's own
+extraction of each corner reads those loads as it does (6.26 fF and 9.95 fF
+at SS), with worst slews of 166.9 ps and 183.8 ps. The center's hold58967,
+an HB2xp67 that drives 13 loads over 26.8 um, also has the worst slew, at 60%
+of the limit. No delay cell drives a port. Every marker of the sign-off DRC
+deck is of a rule that stock blocks break too. Of the checked delay cells,
+22.0% touch one in the tile and 23.3% in the center, against 36.7% and 35.7%
+of the other cells, and none of these markers is of the M1 spacing rule
+(M1.S.2).
+
+The deck checks 36 of the tile's 126 windows and 36 of the center's 162, so
+the markers of the other windows are not seen. The router's violations
+before its last iteration (7,591 in the tile's first) are not kept, so they
+are not traced to cells. Electromigration of the delay cells is not judged.
+
+The global routes read hold at the tile's engine and memory-tile inputs 9 ps
+or more worse than the routed wires. The repair on global routes therefore
+pads those inputs against a minimum input delay of 14 ps, 9 ps above the
+constraints' 5 ps, and the ECO pads whatever then misses on the extracted
+wires. Without this credit the padding on global routes left the south
+inputs 19.1 ps of hold at FF once routed, and the row's setup at those pins
+fell to +17.9 ps (release 2.1: +20.0 ps in the flow's estimate).
+
+The ECO pads every end under 11 ps of hold in the center and 13 ps in the
+tile, on the global routes' estimate, which reads a few ps better than the
+routed wires at some ends. Registers that launch a path to an output port
+keep their size through the ECO's repairs, because an output register sized
+up for setup loses hold at a port where no pad fits within the setup
+margin.
+
 After the ECO's routing, cells outside the clock network take the next
 slower threshold of the same footprint (SLVT to LVT, then LVT to RVT) where
 every path through them, and through the cells that share their nets, keeps
-20 ps of setup at SS. The tile is timed under the constants of each of its
-eight places in the row (col_id and, at the ends, the tied link with its
-credit inputs), because the kit's timing arcs depend on the state of a cell's
-other inputs. The floor leaves room for the row's flat timing, which read
-one path of tile 0 17.7 ps worse than the tile alone in a trial (design
-review, Q1).
+the floor of setup at SS, 25 ps in the tile and 16 ps in the center. The
+tile is timed under the constants of each of its eight places in the row
+(col_id and, at the ends, the tied link with its credit inputs), because the
+kit's timing arcs depend on the state of a cell's other inputs. The tile's
+floor covers the setup margin against the row derived below and keeps the
+row's flat timing above release 2.1's +8.8 ps, which a floor of 20 ps did
+not (+7.1 ps in Spares attempt 2). The center reads within 0.7 ps of itself
+in the row, so its floor needs only to keep its own setup.
+
+A block is timed alone under its own constraints and the constants of its
+place, and the row is timed flat with the same netlists and parasitics. The
+two readings of a path inside a block differ only where the router's timer
+times the inputs of a gate that it finds to carry one signal as switching
+together. It finds more such inputs in the row than in the block alone: in
+tile 0, whose west link is tied and whose east link's up flag comes from
+tile 1, the AO332x1 arc that the design review names (Q1) reads 97.4 ps in
+the row and 79.6 ps alone at SS, at the same input slew and load. Without
+that model the two readings of every endpoint of tile 0 agree within
+0.04 ps. The block's constraints cannot carry this, because no constraint
+tells the timer that two inputs carry one signal, and the sign-off command's
+timer has no such model. Each block therefore keeps a margin against the
+row, which the flat comparison (``make flat-compare``) checks at every
+endpoint of tiles 0 and 3 and of the center:
+
+============ ====== ========================================== ============
+check        margin derived from                               floor in the
+                                                               flow
+============ ====== ========================================== ============
+setup, SS    18.5   the largest loss of a data path in the     25 ps
+                    row, 17.94 ps (tile 0, one AO332x1 arc of  (recovery)
+                    17.75 ps and 0.19 ps at the next gate),
+                    up to the next half ps
+hold, FF     9.0    the largest loss of a data path in the     10 ps (hold
+                    row, 8.64 ps (tile 0, one OA331x1 arc of   repair)
+                    8.36 ps), up to the next half ps
+============ ====== ========================================== ============
+
+The losses are the figures of release 2.1's layouts. The clock adds no loss
+inside a block: the common-path credit covers the row's tree, and the
+block's driving cell on the clock port gives a slower edge than the row's
+leaf buffer (48.9 against 25.2 ps at the first buffer at SS), which reads
+the block alone up to 4.6 ps worse.
+Both readings take the same parasitics and derates. The block constraints
+load every output with 5 fF at both corners, and the row loads a link
+output less, so a loop from a port register through its port buffer back
+into the block reads up to 5.9 ps less hold in the row (tile 3 and the
+center). The hold margin covers it. A minimum load of 0 on the outputs
+removes most of that loss in the comparison (0.01 ps in tile 3, 3.3 ps in
+the center), but it was not run through the sign-off command's sdc and
+slack checks, so the constraints keep one load for both corners.
 
 ================= ================ =================
 interface         minimum input    minimum output
@@ -1189,3 +1335,221 @@ most of it to record activity, since the row's virus alone runs in 5.6 s, so
 the whole virus is run at every level. ``make netlist-activity-fault`` gives
 the check the two workloads swapped, a missing file and a file cut short, and
 passes only when each of them fails.
+
+Spare cells
+-----------
+
+The tile and the center carry clusters of spare cells, so that a late logic
+fix can be made in metal alone on the released database. A cluster holds the
+same set of gates and flip-flops in every place, with the tie cells that hold
+their inputs low. The clusters lie on a grid over the core, so that every
+register of a block has a spare of each kind within reach.
+
+Mix
+~~~
+
+The mix follows from the fixes that the design's likeliest late changes
+would need. Each fix below is written in the cells of one cluster, or of two
+neighboring clusters where it touches several bits.
+
+================================ =============================================== ==============================
+fix                              logic that it changes                           spares that it takes
+================================ =============================================== ==============================
+grant or priority term           a requester's grant is its eligible bit,        NAND2 or NOR2 for each term
+                                 masked by every eligible requester of higher    added to an AND or an OR,
+                                 priority that shares a port with it             AOI21 or OAI21 to merge a
+                                                                                 term into a gate's output,
+                                                                                 INVx2 for the polarity
+credit counter bit               a sender's credits are a thermometer code of    AOI22 or OAI22 with an INVx2
+                                 D bits per port and channel, shifted up on a    for a bit's shift select,
+                                 return and down on a grant. A receiver counts   DFFHQNx1 for a bit added,
+                                 its unused credits in a 4-bit up and down       XOR2 and AOI21 for a counter
+                                 counter.                                        bit's sum and carry
+group-table field                an entry's fork (4 bits), expected (4),         NOR2 and NAND2 for a field's
+                                 parent (2) and root (1) are decoded in route    decode (the parent's one-hot
+                                 computation. The parent becomes a one-hot       mask), AOI22 or OAI22 for the
+                                 mask, and the root flag selects between the     select
+                                 fork and the parent for a sum.
+header decode                    the mode (15:14), the configuration target      XOR2 for each bit compared,
+                                 (13:10) and the column range compares           NAND2 and NOR2 to combine
+                                                                                 them, AOI21 or OAI21
+reset value                      a synchronous reset is a gate in front of the   NOR2 and INVx2 for each bit
+                                 register's D input                              whose reset value becomes 1
+                                                                                 (D or reset), NAND2 and INVx2
+                                                                                 for one that becomes 0
+one register stage on a port     a control bit of a link (valid, vc, up or a     DFFHQNx1 and INVx2 for each
+                                 credit bit) delayed by one cycle                bit, BUFx2 to drive the pin
+================================ =============================================== ==============================
+
+A new field of the group table takes a flip-flop in each of its 64 entries,
+and a stage on a whole link direction takes 149, so neither can be made from
+spares. Such a change needs a new layout.
+
+=========== ============ ==================================================
+cell        per cluster  reason
+=========== ============ ==================================================
+DFFHQNx1    2            a register stage or a counter bit added
+NAND2x1     2            terms of grants, decodes and enables
+NOR2x1      2            the same in the other polarity, and reset values
+AOI21x1     1            a term merged into a gate's output
+OAI21x1     1            the same in the other polarity
+AOI22x1     1            a two-way select, such as a thermometer bit
+OAI22x1     1            the same in the other polarity
+XOR2x1      1            a compare or a counter bit's sum
+INVx2       2            polarity, and the QN output of a spare flop
+BUFx2       1            a port pin, or a net across a cluster pitch
+TIELOx1     2            the tie nets of the cluster
+=========== ============ ==================================================
+
+The gates are of the smallest drive, because a fix drives the few pins of the
+logic it replaces. The inverters and the buffer have twice that drive, since
+they carry a fixed net to a register up to the reach away or to a pin. Every
+spare is LVT. A metal-only ECO cannot change a cell's threshold, and a fix on
+the allocator's one-cycle path needs the faster of the two thresholds that
+no limit holds to a share.
+
+Count and placement
+~~~~~~~~~~~~~~~~~~~
+
+The clusters lie on a grid of 14.4 um by 16.2 um, as many columns and rows
+as the core holds at that pitch when rounded. Each cluster takes the free
+place nearest its grid point, in a gap between two M5 pairs, where it stands
+as three short rows (2.4 um by 0.81 um). The clusters keep clear of the port
+register bands, of the M5 pairs, under which the clock buffers are moved
+after the tree is built, and of the first and last rows of the core.
+
+A point of the core lies at most half a pitch in each direction from its
+cluster's grid point (7.2 um plus 8.1 um, 15.3 um), and a cluster's offset
+from its grid point adds a few microns. The reach bound is 20 um (Manhattan distance between cell
+centers) from every register to the nearest spare of each kind.
+
+======= ============ ======= ========= ========== ============ ======== ============
+block   clusters     spares  tie cells area       cell area    share    worst reach
+======= ============ ======= ========= ========== ============ ======== ============
+tile    45 (9 x 5)   630     90        85.9 um2   8,179.4 um2  1.05%    16.69 um
+center  60 (12 x 5)  840     120       114.6 um2  10,630.3 um2 1.08%    16.55 um
+======= ============ ======= ========= ========== ============ ======== ============
+
+The figures are those of release 2.2's blocks after the ECO stage of the
+flow (``make check-spares`` and the census of that stage). Cell area counts
+every cell but the spares, taps and fill, the share is the spares' area
+against it, and the worst reach is that of the
+register farthest from its nearest spare of any kind.
+
+Ties, outputs and the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a spare, the flip-flop's D and CLK included, is tied low
+through a tie net of its own cluster. A cluster's 31 inputs share two
+TIELOx1 cells, at most 16 inputs on a tie net, so that each tie net stays
+inside its cluster. With every input constant a spare never switches and
+draws leakage alone.
+
+A spare's outputs have no net. It then loads nothing, takes no track and
+starts no timing path, and a fix that uses it has no wire to remove at its
+output.
+
+Spares, their tie cells and their tie nets are marked do-not-touch, and the
+cells are placed as firm. Repair then neither sizes, buffers nor removes
+them, legalization leaves them in place, and the threshold recovery after
+routing leaves their masters. The spare flip-flops are plain DFFHQNx1 cells.
+They are placed after the scan swap and are never stitched, so a spare flop
+that a fix uses is a register outside the scan chains. Its CLK is tied low
+like its other inputs, and no spare is on the clock tree.
+
+A fix that uses a spare flop takes its CLK off the tie net and connects it
+to the output net of the clock tree's leaf buffer nearest the spare, on the
+clock and behind the clock gate of the registers that it joins. The net is
+then routed incrementally. The ECO's timing run, with propagated clocks on
+the extracted wires, holds the flop to setup and hold like any register, and
+shows the leaf's added load in the arrivals of the registers that share it.
+
+Checks
+~~~~~~
+
+The floorplan check holds the spares of each block after placement
+(``make check-floorplan``) and after the ECO stage of the flow
+(``make check-spares``):
+
+* The clusters are those of the grid, and every cluster holds the mix above,
+  by kind and master, with its tie cells.
+* The block holds the count of each kind for its clusters.
+* Every register lies within the reach of a spare of each kind.
+* Every spare input is on a tie net of its own cluster, driven by a TIELOx1,
+  and no tie net has more inputs than the limit above.
+* No spare output has a load.
+* No spare is a scan flop or has a pin on a net of the scan chains or of the
+  scan enable tree.
+* No spare has a pin on a clock net, and every spare flop's CLK is tied.
+* Spares, tie cells and tie nets are do-not-touch, and the cells are firm.
+* Spares lie in the core, off its first and last rows, clear of the port
+  register bands and of the M5 pairs.
+
+After the ECO stage the check also compares each spare's master and place
+with those of the placed design, so that no repair or recovery has changed
+one. A block without spares fails every spare item. ``make
+check-floorplan-fault`` runs the check on two copies of the tile's placed
+design, one with a spare taken out of cluster 0 and one with a spare output
+put on a register's data net, and passes only when the first fails on the
+mix and the second on the outputs. Both blocks of release 2.2 pass every
+spare item after placement and after the ECO stage, and those of release
+2.1, which have no spares, fail every one.
+
+Metal-only ECO
+--------------
+
+A logic fix after release is made on the block's released database without
+adding, removing, moving or resizing a cell. The base layers stay as
+released: diffusion, poly, the cells' own M1 and the placement, fill
+included. A fix changes only the signal wires from M2 up and the vias to the
+pins. The RTL and the flow's scripts of the release stay as they are, so that
+make rebuilds the database, and the fix is a script on that database with
+its RTL change as a patch that make applies to a copy.
+
+Procedure
+~~~~~~~~~
+
+#. The RTL change is written as a change of the netlist in the kinds of the
+   spare mix.
+#. Each cell that the fix needs takes the nearest unused spare of its kind to
+   the pins that it connects, within the reach.
+#. The spare's inputs are taken off their tie net and connected to the fix's
+   nets, its output drives the fixed net, and the pins of the replaced logic
+   are taken off their old nets. A spare flop's CLK goes to its nearest leaf
+   of the clock tree (Spare cells). A tie cell whose net loses every input
+   stays in place.
+#. Every touched net is routed again: an incremental global route, the wires
+   of the touched nets removed, and a detailed route on the block's signal
+   layers.
+#. Parasitics are extracted, and the fix is checked by timing in both modes
+   at both corners, by the router's DRC count, by equivalence of the final
+   netlist with the patched RTL, by the testbench on that netlist and by
+   sign-off of its own configuration.
+
+Repair cannot add a cell here. A setup or hold miss that the fix leaves is
+cleared by another spare (a BUFx2, or two INVx2 as a delay) or by routing the
+net again, and otherwise needs a new layout.
+
+Sign-off settings
+~~~~~~~~~~~~~~~~~
+
+An ECO has a sign-off configuration of its own with the block's limits and
+targets, and a frozen table against the release:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/layout/tile/final.def"
+   keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+   except = ["spare_12_dffhqnx1_0"]
+   reason = "a spare flop that the fix uses joins the clock tree at its leaf"
+
+The start is the tile's routed design as make rebuilds it from the release.
+base_layers holds every cell, fill included, in its released place, which is
+what makes the change metal-only. The netlist and its logic are left free
+because the fix changes them. except names exactly the spares that the fix
+uses (the flop in the example), and only a spare flop needs it, since it
+becomes a sink of the tree.
+
+No ECO is made in release 2.2. Its spares are placed, tied and checked, and
+none is used.
