@@ -164,6 +164,19 @@ center  clock    6ae3493 (28)   +5.6    0          +10.0    \-       \-    76.4%
 center  detail   6ae3493 (28)   +12.2   0          +9.7     9        0     77.0%       layout-8
 center  eco      6ae3493 (28)   +12.2   0          +9.0     \-       0     77.0%       layout-8
 row     route    6ae3493 (28)   +20.0   0          +83.9    0        0     \-          layout-8
+tile    place    spares-1 (29)  -43.7   -3.879     (2)      \-       \-    75.7%       spares-1
+tile    detail   spares-1 (29)  +8.8    0          +9.6     6        0     79.0%       spares-1
+tile    eco      spares-1 (29)  +13.6   0          +9.1     \-       0     79.9%       spares-1
+center  place    spares-1 (29)  -47.4   -63.532    (2)      \-       \-    73.9%       spares-1
+center  detail   spares-1 (29)  +10.4   0          +9.2     4        0     77.0%       spares-1
+center  eco      spares-1 (29)  +20.0   0          +8.3     \-       0     77.5%       spares-1
+row     route    spares-1 (29)  +17.9   0          +75.5    0        0     \-          spares-1
+tile    detail   spares-2 (30)  +17.6   0          +9.4     10       0     79.3%       spares-2
+tile    eco      spares-2 (30)  +16.9   0          +10.5    \-       0     79.4%       spares-2
+center  eco      spares-2 (30)  +18.5   0          +10.6    \-       0     77.5%       spares-2
+row     route    spares-2 (30)  +26.3   0          +82.1    0        0     \-          spares-2
+tile    eco      spares-3 (31)  +16.2   0          +12.1    \-       0     79.6%       spares-3
+center  eco      spares-4 (32)  +16.0   0          +11.0    \-       0     77.5%       spares-4
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -271,6 +284,21 @@ of the (28) rows.
 build folder at commit 6ae3493, at 8 threads, with the release bars.
 Utilization at detail and eco leaves out fill and decap.
 
+(29) Spares attempt 1: the flow of release 2.1 with the spare clusters,
+from the floorplan at 4 threads, on the netlists of release 2.1. The trials
+of attempts 2 to 4 ran single stages in scratch copies and are listed in
+their records.
+
+(30) Spares attempt 2: the tile from the floorplan, the center from its ECO,
+at 4 threads; the center's place and detail stages are those of attempt 1.
+
+(31) Spares attempt 3, trial x6: the tile's ECO from attempt 2's detail
+database, at 5 threads.
+
+(32) Spares attempt 4, trial x10: the center's ECO from attempt 2's detail
+database, at 8 threads. Attempts 3 and 4 together are the flow of commit
+3d174fe.
+
 Records
 -------
 
@@ -330,4 +358,14 @@ power-4.rst                  the review's findings: recovery under the row's con
                              row's setup at the memory-tile inputs
 power-5.rst                  delay cells at the clock stage alone: release 2.1's flow
 layout-8.rst                 the record and release runs of release 2.1
+spares-1.rst                 spare clusters placed after global placement: every sign-off
+                             check passes; hold and the row's setup at the memory-tile
+                             inputs fall
+spares-2.rst                 the tile's north and south inputs padded against a 14 ps
+                             minimum delay on global routes, ECO padding to 11 ps,
+                             output registers keep their size
+spares-3.rst                 a 25 ps recovery floor and 13 ps ECO padding in the tile
+spares-4.rst                 a 16 ps recovery floor in the center; the ECO's second setup
+                             repair stays
+earlier-releases.rst         the figures of releases 2.0 and 1.0
 ============================ ===========================================================
