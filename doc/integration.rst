@@ -12,8 +12,10 @@ Nipawin-NOC interface description.
 
 Figures taken from a layout change when the layout is rebuilt. They are
 kept in the tables below, and each table names the report that it comes
-from. Every figure is from layout-8, the release run of release 2.1 (Whole
-run of layout-8).
+from. Every figure is from layout-9, the release run of release 2.2 (Whole
+run of layout-9). The outline, pins, channels and straps of the row are
+those of layout-8, which layout-9 repeats, and the tables that give them
+still name layout-8.
 
 Views
 -----
@@ -312,6 +314,24 @@ u_tile_3    +8.8 ps          0.04 ps          +9.8 ps          5.1 ps
 u_center    +12.2 ps         0.65 ps          +9.0 ps          4.9 ps
 =========== ================ ================ ================ ================
 
+In layout-9 the comparison gives these figures, with the tile's recovery
+floor at 25 ps and the center's at 16 ps:
+
+=========== ================ ================ ================ ================
+block       worst setup, SS  largest loss,    worst hold, FF   largest loss,
+            alone and flat   setup            alone and flat   hold
+=========== ================ ================ ================ ================
+u_tile_0    +16.2 ps         15.2 ps          +12.1 ps         6.4 ps
+u_tile_3    +16.2 ps         0.04 ps          +12.1 ps         5.2 ps
+u_center    +8.7 ps          0.05 ps          +11.0 ps         5.0 ps
+=========== ================ ================ ================ ================
+
+The center alone reads +8.7 ps here, under the constants of its place,
+against +16.0 ps in the flow's timing after the ECO, which its recovery
+uses and which holds no constant, and +17.3 ps in the sign-off command's
+timing. The tile's recovery times it under the constants of each place; the
+center's does not.
+
 The hold losses of tile 3 and the center are those of the loops from a
 port register through its port buffer back into the block, which the
 blocks time with the 5 fF output load of setup. With no load on the
@@ -325,14 +345,16 @@ Worst slack on the port paths in the flat timing
 =============== ============== ============== ============== ==============
 paths           setup, SS      hold, SS       setup, FF      hold, FF
 =============== ============== ============== ============== ==============
-from the ports  +32.3 ps       +91.0 ps       +209.4 ps      +35.1 ps
-to the ports    +57.7 ps       +219.8 ps      +177.8 ps      +130.7 ps
+from the ports  +21.7 ps       +92.8 ps       +216.0 ps      +36.0 ps
+to the ports    +52.1 ps       +214.2 ps      +182.6 ps      +128.3 ps
 =============== ============== ============== ============== ==============
 
-At SS the worst setup path from the ports runs from south5_rx_data[78]
-into u_tile_5's input register, through the hold cells that the clock stage
-puts on the memory-tile inputs. The other worst paths start or end at
-south, north or NoC ports.
+At SS the worst setup path from the ports runs from noc_tx_tready into the
+read pointer of the center's even egress bank (release 2.1: +32.3 ps from
+south5_rx_data[78]). The engine and memory-tile inputs keep more, since the
+repair on global routes pads them against a higher minimum input delay
+(specification, Hold padding and thresholds). The other worst paths start or
+end at south, north or NoC ports.
 
 Scan
 ----
@@ -360,8 +382,11 @@ final netlists without cell delays, with the resets held and then released,
 and compares each chain's length and polarity with the trace. The scan
 ports are timed in shift mode against the scan budget of the specification
 (Timing budgets), and for hold only in func mode. In shift mode the
-sign-off command gives a worst setup slack of +7,480.8 ps (tile), +229.4 ps
-(center) and +7,516.1 ps (row) at SS.
+sign-off command gives a worst setup slack of +7,490.5 ps (tile), +200.9 ps
+(center) and +7,531.4 ps (row) at SS. The blocks' spare flip-flops, whose
+clock is tied, slow the simulator: the row's scan shift run took 1,041 s of
+its 1,200 s time-out in layout-9's release run (3 s in layout-8), and timed
+out in its record run after 37 of 74 chain runs, all matched.
 
 The chip NoC port
 -----------------
@@ -412,23 +437,29 @@ and those of the center in at least 1,448, every load met its bound, and
 Open and unchecked
 ------------------
 
-* The row places 434,393 cells (eight tiles of 46,713, the center's 54,861
-  and the row's own 5,828), against about 334,000 in the requirements.
-  The planned sizes were corrected to the first synthesis (specification,
-  Size), and the flow adds 33% (tile) and 27% (center) to the synthesized
-  cells in hold, repair, clock and port buffers and taps. signoff/pending
-  lists it.
-* Under the virus the tile draws 32.97 mW and the center 36.02 mW, 6.1% and
-  6.3% less than in release 2.0, against the power plan's 10% (run records
-  Power plan and Power attempt 5). signoff/pending lists both.
+* The row places 433,370 functional cells (eight tiles of 46,688, the
+  center's 54,039 and the row's own 5,827) and 6,720 spare cells, against
+  about 334,000 in the requirements. The planned sizes were corrected to
+  the first synthesis (specification, Size), and the flow adds 33% (tile)
+  and 25% (center) to the synthesized cells in hold, repair, clock and port
+  buffers and taps. signoff/pending lists it.
+* Under the virus the tile draws 31.85 mW and the center 36.09 mW, 9.2% and
+  6.1% less than in release 2.0, against the power plan's 10% (run records
+  Power plan and Spares attempt 4). The center draws 0.07 mW more than in
+  release 2.1. signoff/pending lists both.
+* Each block carries spare cells for metal-only ECOs (specification, Spare
+  cells and Metal-only ECO). No ECO has been made, so the procedure has not
+  been run on this base.
+* The row's scan shift run on the final netlists runs close to its time-out
+  (Scan), and signoff/pending lists it.
 * The row is 1,243.404 um long, 14.4 times its height, within about 14
   times as the specification takes it (at most 14.5) but 33 um over the
   plan's budget of 1,210 um (run records Area plan and Area attempt 3).
-* The global routes that go into detailed routing are 1 track over
-  capacity in the tile and 9 in the center (Whole run of layout-8). Both
+* The global routes that go into detailed routing are 10 tracks over
+  capacity in the tile and 4 in the center (Whole run of layout-9). Both
   blocks then route with no violation, and signoff/pending lists both.
 * Surviving mutants of the sign-off command's draw stay open as weaknesses
-  of the testbench, which is fixed for releases 2.0 and 2.1 (Surviving
+  of the testbench, which is fixed for releases 2.0 to 2.2 (Surviving
   mutants, Release 2.0). The result slots keep the reduction rate only while each sum
   leaves within two cycles of sum_valid (specification, Lanes), and no run
   measures the rate under stalled sums.

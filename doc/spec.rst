@@ -1426,15 +1426,15 @@ centers) from every register to the nearest spare of each kind.
 ======= ============ ======= ========= ========== ============ ======== ============
 block   clusters     spares  tie cells area       cell area    share    worst reach
 ======= ============ ======= ========= ========== ============ ======== ============
-tile    45 (9 x 5)   630     90        85.9 um2   8,179.4 um2  1.05%    16.69 um
+tile    45 (9 x 5)   630     90        85.9 um2   8,192.7 um2  1.05%    16.69 um
 center  60 (12 x 5)  840     120       114.6 um2  10,630.3 um2 1.08%    16.55 um
 ======= ============ ======= ========= ========== ============ ======== ============
 
-The figures are those of release 2.2's blocks after the ECO stage of the
-flow (``make check-spares`` and the census of that stage). Cell area counts
-every cell but the spares, taps and fill, the share is the spares' area
-against it, and the worst reach is that of the
-register farthest from its nearest spare of any kind.
+The figures are those of the record run of release 2.2 (layout-9) after
+the ECO stage of the flow (``make check-spares`` and the census of that
+stage). The area and the share count the spares with their tie cells, cell
+area counts every other cell but taps and fill, and the worst reach is that
+of the register farthest from its nearest spare of any kind.
 
 Ties, outputs and the flow
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -124,53 +124,54 @@ blocks of L5.
 Last whole run
 --------------
 
-The whole run of layout-8 (L8: make signoff from an empty build folder at
-commit 6ae3493, release 2.1, at the release bars) gave SIGNOFF PASS at
-every level. Its blocks keep the outlines and hot-spot fixes of release 2.0
-and draw less current under the virus, after the power recovery (Power
-attempt 5). Static drop scales with current, so the drop at 1.25 times the
-virus power is the computed drop scaled by 1.25, and no run was made at
-that power. The scaled figures and the sums are computed from the reports'
-figures.
+The whole run of layout-9 (L9: make signoff from an empty build folder at
+commit 05b1b6e, release 2.2, at the release bars) gave SIGNOFF PASS at
+every level. Its blocks keep the outlines, hot-spot fixes and power recovery
+of release 2.1 and add the spare clusters (Spares attempts 1 to 4). Static
+drop scales with current, so the drop at 1.25 times the virus power is the
+computed drop scaled by 1.25, and no run was made at that power. The scaled
+figures and the sums are computed from the reports' figures, which the
+record run at 3d174fe gave alike.
 
 ======= ===== =========== =========== ========== ==============================================
 level   rail  virus power 1.25 times  share      worst place
 ======= ===== =========== =========== ========== ==============================================
-tile    VDD   0.308%       0.385%      0.5%       hold55357 (0.27, 71.01), 2.16 mV
-tile    VSS   0.325%       0.406%      0.5%       hold54939 (130.086, 58.86), 2.28 mV
-center  VDD   0.378%       0.472%      0.5%       hold62068 (0.243, 63.45), 2.65 mV
-center  VSS   0.345%       0.432%      0.5%       clkbuf_leaf_3_core_clk (69.336, 46.98), 2.42 mV
-row     VDD   1.057%       1.321%      1.9%       u_tile_1 (201.11, 44.685), 7.40 mV
-row     VSS   1.269%       1.586%      1.9%       u_tile_7 (1174.81, 44.685), 8.88 mV
+tile    VDD   0.309%       0.386%      0.5%       hold63337 (0.297, 59.67), 2.16 mV
+tile    VSS   0.302%       0.378%      0.5%       hold56006 (130.086, 50.76), 2.12 mV
+center  VDD   0.339%       0.424%      0.5%       clkbuf_0__17873_ (47.898, 46.71), 2.37 mV
+center  VSS   0.337%       0.421%      0.5%       clkbuf_0__17873_ (47.898, 46.98), 2.36 mV
+row     VDD   1.021%       1.276%      1.9%       u_tile_1 (201.11, 44.685), 7.15 mV
+row     VSS   1.227%       1.534%      1.9%       output5306 (1228.04, 2.43), 8.59 mV
 ======= ===== =========== =========== ========== ==============================================
 
 =============== ===== =========== =========== ===================
 levels          rail  virus power 1.25 times  limit, virus / 1.25
 =============== ===== =========== =========== ===================
-tile and row    VDD   1.365%      1.706%      2.4% / 3%
-tile and row    VSS   1.594%      1.993%      2.4% / 3%
-center and row  VDD   1.435%      1.793%      2.4% / 3%
-center and row  VSS   1.614%      2.018%      2.4% / 3%
+tile and row    VDD   1.330%      1.662%      2.4% / 3%
+tile and row    VSS   1.529%      1.911%      2.4% / 3%
+center and row  VDD   1.360%      1.700%      2.4% / 3%
+center and row  VSS   1.564%      1.955%      2.4% / 3%
 =============== ===== =========== =========== ===================
 
 The drops of the levels add. Each sum adds the worst point of a block to the
 worst point of the row, which lie at different places, so it bounds the drop
 at any point. Every sum is within 3% per rail at 1.25 times the virus power,
-and the largest, 2.018% on VSS through the center, leaves 0.98%. The same
+and the largest, 1.955% on VSS through the center, leaves 1.05%. The same
 run met setup and hold in both modes at SS, TT and FF at every level:
 
 ====== ============== ============== ============== ============== ============== ==============
 level  setup SS       setup TT       setup FF       hold SS        hold TT        hold FF
 ====== ============== ============== ============== ============== ============== ==============
-tile   +14.5 ps       +96.2 ps       +136.9 ps      +25.9 ps       +15.6 ps       +9.3 ps
-center +14.5 ps       +97.5 ps       +142.2 ps      +20.9 ps       +14.1 ps       +8.5 ps
-row    +19.8 ps       +138.6 ps      +180.6 ps      +83.5 ps       +46.3 ps       +26.8 ps
+tile   +21.1 ps       +101.2 ps      +141.5 ps      +23.5 ps       +18.5 ps       +11.4 ps
+center +17.3 ps       +100.4 ps      +142.8 ps      +23.0 ps       +15.7 ps       +10.6 ps
+row    +26.0 ps       +142.2 ps      +185.2 ps      +84.0 ps       +45.3 ps       +27.0 ps
 ====== ============== ============== ============== ============== ============== ==============
 
-Each figure is the least of func and shift mode. The blocks' worst points
-moved to hold cells at their west and east edges (the link inputs) and to a
-leaf of the center's tree, and their drops fell with their power, from
-0.353% to 0.325% (tile) and from 0.394% to 0.378% (center). The row's fell
-from 1.350% to 1.269%. Layout-7 (release 2.0) had given 1.716% and 2.145%
-for the largest sum, layout-6 1.464% and 1.830%, layout-5 1.643% and
-2.054%.
+Each figure is the least of func and shift mode. The tile's worst points
+stay at hold cells of its west and east edges, and the center's moved to
+the root buffer of one of its clock trees. The blocks' drops fell with
+their power, from 0.325% to 0.309% (tile) and from 0.378% to 0.339%
+(center), and the row's from 1.269% to 1.227%, whose VSS worst point moved
+to a south port buffer at the east end. Layout-8 (release 2.1) had given
+1.614% and 2.018% for the largest sum, layout-7 1.716% and 2.145%,
+layout-6 1.464% and 1.830%, layout-5 1.643% and 2.054%.

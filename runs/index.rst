@@ -177,6 +177,15 @@ center  eco      spares-2 (30)  +18.5   0          +10.6    \-       0     77.5%
 row     route    spares-2 (30)  +26.3   0          +82.1    0        0     \-          spares-2
 tile    eco      spares-3 (31)  +16.2   0          +12.1    \-       0     79.6%       spares-3
 center  eco      spares-4 (32)  +16.0   0          +11.0    \-       0     77.5%       spares-4
+tile    place    05b1b6e (34)   -43.7   -3.879     (2)      \-       \-    75.7%       layout-9
+tile    clock    05b1b6e (34)   +5.5    0          +10.0    \-       \-    78.7%       layout-9
+tile    detail   05b1b6e (34)   +17.6   0          +9.4     10       0     79.3%       layout-9
+tile    eco      05b1b6e (34)   +16.2   0          +12.1    \-       0     79.6%       layout-9
+center  place    05b1b6e (34)   -47.4   -63.532    (2)      \-       \-    73.9%       layout-9
+center  clock    05b1b6e (34)   +0.3    0          +10.0    \-       \-    76.4%       layout-9
+center  detail   05b1b6e (34)   +10.4   0          +9.2     4        0     77.0%       layout-9
+center  eco      05b1b6e (34)   +16.0   0          +11.0    \-       0     77.5%       layout-9
+row     route    05b1b6e (34)   +26.1   0          +84.2    0        0     \-          layout-9
 ======= ======== ============== ======= ========== ======== ======== ===== =========== ==========
 
 (1) Synthesized from the working tree that became commit 099d28b, before its
@@ -299,6 +308,13 @@ database, at 5 threads.
 database, at 8 threads. Attempts 3 and 4 together are the flow of commit
 3d174fe.
 
+(33) The record run of layout-9: make signoff with --record from an empty
+build folder at commit 3d174fe, at 8 threads. Every stage gave the figures
+of the (34) rows.
+
+(34) The whole run of layout-9, release 2.2: make signoff from an empty
+build folder at commit 05b1b6e, at 8 threads, with the release bars.
+
 Records
 -------
 
@@ -368,4 +384,5 @@ spares-3.rst                 a 25 ps recovery floor and 13 ps ECO padding in the
 spares-4.rst                 a 16 ps recovery floor in the center; the ECO's second setup
                              repair stays
 earlier-releases.rst         the figures of releases 2.0 and 1.0
+layout-9.rst                 the record and release runs of release 2.2
 ============================ ===========================================================

@@ -204,3 +204,12 @@ layout flow. The record run at cdc773f drew the same mutants as the release
 run of release 2.0 and left the same survivors at every level (6 in the
 tile, 7 in the center and 8 in the row, by the numbers above), with 27 of
 30 caught at each level. No run was added for them.
+
+Release 2.2
+-----------
+
+Release 2.2 keeps the RTL and testbench of releases 2.0 and 2.1, and adds
+spare cells and timing changes to the layout flow. The record run at
+3d174fe drew the same mutants and left the same survivors at every level as
+release 2.1 (6 in the tile, 7 in the center and 8 in the row), with 27 of
+30 caught at each level. No run was added for them.
