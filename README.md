@@ -24,8 +24,9 @@ ran from an empty build folder in a fresh clone of it (the whole run of
 layout-9, [runs/layout-9.rst](runs/layout-9.rst)), so the sign-off command
 held every level to its release bars against the record in runs/signoff.csv.
 It gives SIGNOFF PASS for the tile (28 checks passed), the center (28)
-and the row (30), and every own check passes in the same run. `.ci/run` passed in a fresh
-clone of 05b1b6e with an empty HOME in 2,351 s, beside the release run.
+and the row (30), and every own check passes in the same run. `.ci/run`
+passed in a fresh clone of 05b1b6e with an empty HOME in 2,351 s, beside
+the release run.
 
 Release 2.2 makes the base ready for metal-only ECOs and answers the review
 of release 2.1 ([doc/design_review.rst](doc/design_review.rst), B1 to B4),
@@ -66,8 +67,10 @@ places 1,023 fewer functional cells. These stay open, in
   release 2.2 was to keep with the spares' leakage (about 2 uW), because its
   ECO's setup repair resizes 7,083 cells on the global routes' estimate;
 * the row's flat setup is +8.7 ps inside the center, 0.1 ps under release
-  2.1's +8.8 ps, because the center's recovery is not timed under the
-  constants of its place (not on the pending list: the check passes);
+  2.1's +8.8 ps, on a path that the center's recovery, which does not time
+  it under the constants of its place, read at +16 ps (not on the pending
+  list: the check passes), and the flat setup from the row's ports fell
+  from +32.3 to +21.7 ps at noc_tx_tready;
 * the global route before detailed routing is 10 tracks over in the tile
   (release 2.1: 1) and 4 in the center (9), one track an edge beside the
   tile's many-pin AO and OA cells and clock buffers and along the center's
