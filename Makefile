@@ -116,6 +116,70 @@ bench-fault: bench
 	grep -qx "BENCH FAIL" $(BENCH_DIR)/virus-idle-lane.log
 	grep "virus load: tile 3 lanes busy in" $(BENCH_DIR)/virus-idle-lane.log
 
+# The row's blocks take LANES = 2, where the reduction unit builds no word
+# queue. bench-lanes runs the row testbench on a copy of the row whose eight
+# tiles and center take LANES = BENCH_LANES, with the model built at the same
+# LANES through ROW_LANES. It runs every entry of the sign-off list but the
+# virus: the virus's NoC stream interleaves the all-reduce's partials one for
+# one with the broadcast, half a partial a cycle, and its load bounds ask for
+# LANES/4, which that stream meets only at LANES = 2.
+BENCH_LANES ?= 3
+LANES_DIR := $(BUILD)/bench-lanes$(BENCH_LANES)
+LANES_LEFT_OUT := +test=virus
+
+# $(call lanes_build,DIR,WORD_QUEUE): the row copy, its file list with
+# WORD_QUEUE as the word queue's source, and the bench, built in DIR
+define lanes_build
+	@rm -rf $(1) && mkdir -p $(1)
+	@sed -E 's/^  (switch_tile|switch_center) (u_tile_[0-7]|u_center) \($$/  \1 #(.LANES($(BENCH_LANES))) \2 (/' \
+		rtl/row/switch_row.sv > $(1)/switch_row.sv
+	@test "$$(grep -c '^  switch_\(tile\|center\) #(.LANES($(BENCH_LANES))) ' $(1)/switch_row.sv)" = 9 \
+		|| { echo "the row copy in $(1) does not set LANES in all nine blocks"; exit 1; }
+	@sed -e 's#^rtl/row/switch_row.sv$$#$(1)/switch_row.sv#' -e 's#^rtl/reduce/reduction_word_queue.sv$$#$(2)#' \
+		tb/row_tb.f > $(1)/row_tb.f
+	@grep -qx '$(1)/switch_row.sv' $(1)/row_tb.f && grep -qx '$(2)' $(1)/row_tb.f \
+		|| { echo "the file list in $(1) does not name the row copy and the word queue"; exit 1; }
+	verilator --binary --timing -j $(THREADS) -Wno-fatal --top-module row_tb --timescale 1ns/1ps \
+		+define+ROW_LANES=$(BENCH_LANES) -Mdir $(1)/obj -o bench -f $(1)/row_tb.f > $(1)/build.log 2>&1 \
+		|| { tail -n 20 $(1)/build.log; exit 1; }
+endef
+
+bench-lanes:
+	$(call lanes_build,$(LANES_DIR),rtl/reduce/reduction_word_queue.sv)
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DESIGN_ROW) \
+		| grep -vx -- '$(LANES_LEFT_OUT)' > $(LANES_DIR)/runs.txt
+	@echo "LANES = $(BENCH_LANES) in every block; left out: $(LANES_LEFT_OUT)"
+	@period=$(call bench_field,["clocks"][0]["period_ns"]); failed=0; \
+	while read -r plusargs; do \
+		name=$$(echo "$$plusargs" | tr -d '+' | tr ' ' ','); \
+		$(LANES_DIR)/obj/bench $$plusargs +period_ns=$$period > "$(LANES_DIR)/$$name.log" 2>&1; \
+		if [ "$$(grep -v '^- ' "$(LANES_DIR)/$$name.log" | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$(LANES_DIR)/$$name.log"; then \
+			echo "pass  $$plusargs"; \
+		else \
+			echo "FAIL  $$plusargs"; failed=1; \
+		fi; \
+	done < $(LANES_DIR)/runs.txt; \
+	exit $$failed
+
+# the word queue with last_word set, not cleared, by reset: its spurious last
+# word after reset sends a sum that no join made, and the reduction case must
+# fail on a flit that the scoreboard does not expect at an output of the row
+LANES_FAULT_DIR := $(LANES_DIR)-fault
+LANES_FAULT_SOURCE := $(LANES_DIR)-fault-source
+
+bench-lanes-fault:
+	@rm -rf $(LANES_FAULT_SOURCE) && mkdir -p $(LANES_FAULT_SOURCE)
+	@sed "s/^      last_word <= 1'b0;$$/      last_word <= 1'b1;/w $(LANES_FAULT_SOURCE)/fault.txt" \
+		rtl/reduce/reduction_word_queue.sv > $(LANES_FAULT_SOURCE)/reduction_word_queue.sv
+	@test "$$(wc -l < $(LANES_FAULT_SOURCE)/fault.txt)" = 1 || { echo "the fault is not one line"; exit 1; }
+	$(call lanes_build,$(LANES_FAULT_DIR),$(LANES_FAULT_SOURCE)/reduction_word_queue.sv)
+	$(LANES_FAULT_DIR)/obj/bench +test=reduction +period_ns=$(call bench_field,["clocks"][0]["period_ns"]) \
+		> $(LANES_FAULT_DIR)/test=reduction.log 2>&1 || true
+	@! grep -qx "BENCH PASS" $(LANES_FAULT_DIR)/test=reduction.log
+	grep -m 1 "unexpected flit" $(LANES_FAULT_DIR)/test=reduction.log
+
+.PHONY: bench-lanes bench-lanes-fault
+
 # the credit rule of a link receiver under random limits, outside the row
 # testbench, and once on a receiver that grants on a pop whatever the limit
 CREDIT_DIR := $(BUILD)/credit
@@ -204,7 +268,7 @@ ci-early-row: $(tile_VIEWS) $(center_VIEWS)
 
 ci-early: $(addprefix ci-early-,$(LEVELS))
 
-ci: lint-synth bench-sim bench-extra credit-check ingress-check ci-function ci-flow equiv ci-early
+ci: lint-synth bench-sim bench-extra bench-lanes credit-check ingress-check ci-function ci-flow equiv ci-early
 	@echo "ci passed"
 
 .PHONY: area-report ci ci-function ci-flow ci-early

@@ -1,7 +1,13 @@
 package row_model_pkg;
 
   localparam int DEPTH = 6;
+  // the reduction lanes of every block: 2 in the row's RTL. A bench built on a
+  // copy of the row whose blocks take another LANES defines ROW_LANES to match.
+`ifdef ROW_LANES
+  localparam int LANES = `ROW_LANES;
+`else
   localparam int LANES = 2;
+`endif
   localparam int GROUPS = 64;
   localparam int ERRORS = 6;
 
