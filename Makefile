@@ -161,9 +161,10 @@ bench-lanes:
 	done < $(LANES_DIR)/runs.txt; \
 	exit $$failed
 
-# the word queue with last_word set, not cleared, by reset: its spurious last
-# word after reset sends a sum that no join made, and the reduction case must
-# fail on a flit that the scoreboard does not expect at an output of the row
+# the word queue with last_word set, not cleared, by reset: the last word that
+# it shows after reset raises sum_valid with no join in the unit, and the
+# reduction case must fail on a flit that the scoreboard does not expect at an
+# output of the row
 LANES_FAULT_DIR := $(LANES_DIR)-fault
 LANES_FAULT_SOURCE := $(LANES_DIR)-fault-source
 
