@@ -425,6 +425,17 @@ LANES = 2 from 0.5 to 0.44 joins a cycle.
 While sum_ready is low the unit fills its slots and then stops taking joins,
 and no sum is lost.
 
+The row builds every block at LANES = 2, where the unit has no word queue.
+``make bench-lanes`` runs the row testbench on a copy of the row whose eight
+tiles and center take LANES = 3, with the model at the same LANES, so that
+the word queue runs: every run of the sign-off list but the virus, whose NoC
+stream brings half a partial a cycle (Power virus). In its runs at commit
+cae0960 the reduction latency is 11 cycles and the sustained reduction rate
+is LANES/4 joins a cycle at every block. ``make bench-lanes-fault`` builds
+it with last_word set instead of cleared by the word queue's reset, and
+passes only when the reduction run fails on a flit that the scoreboard does
+not expect. No run builds LANES = 1 or 4.
+
 Configuration
 -------------
 

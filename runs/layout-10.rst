@@ -149,6 +149,21 @@ record and release runs gave them, but no whole run was made at a0588b6.
 ``.ci/run`` passed in a fresh clone of a0588b6 with an empty HOME, at 8
 threads, in 3,049 s.
 
+Testbench at LANES = 3 (cae0960)
+--------------------------------
+
+Commit cae0960 adds ``make bench-lanes`` to CI: the row testbench on a copy
+of the row whose tiles and center take LANES = 3, every run of the row's
+sign-off list but the virus (Surviving mutants, The word queue at LANES =
+3). The RTL and the layout are unchanged. Its eleven runs pass, with a
+reduction latency of 11 cycles, and reduction and link rates of 100%.
+``make bench-lanes-fault``, with last_word set by the word queue's reset,
+passes: the reduction run fails at cycle 189 on an unexpected flit at
+north1_tx. ``.ci/run`` passed in a fresh clone of cae0960 with an empty
+HOME, at 8 threads, in 3,050 s; its function checks gave the mutants
+figures of a0588b6 (27 of 30 at each level, 85%, 80% and 75% of control
+mutants). No sign-off run was made at cae0960.
+
 Own checks of the record run
 ----------------------------
 

@@ -250,3 +250,41 @@ at a0588b6, passed every check it ran, and the row caught mutant 108 (15
 of 20 control mutants). The tile and the center kept their figures and
 survivors. No whole run was made at a0588b6, and the other survivors stay
 as release 2.2 left them.
+
+The word queue at LANES = 3
+---------------------------
+
+The row builds every block at LANES = 2, so the reduction unit's word queue,
+built only at LANES = 1 and 3, is in no netlist that a run of the testbench
+simulates, and the sign-off command draws no mutant in it. A one-line fault
+in its reset, ``last_word <= 1'b1`` for ``last_word <= 1'b0``, passed every
+test of CI at 60266ca. By the RTL, last_word then stays high in the first
+cycle after reset, and the unit's completion delay line raises sum_valid six
+cycles later with no join in the unit.
+
+Commit cae0960 adds ``make bench-lanes``, in CI: the row testbench on a copy
+of the row whose tiles and center take LANES = 3, the model at LANES = 3,
+every run of the row's sign-off list but the virus. The eleven runs pass on
+the RTL. With the fault in a copy of the word queue, seven of them fail:
+
+================== ===========================================================
+run                first error with the fault
+================== ===========================================================
+sustained          cycle 2533, north3_tx: unexpected flit
+latency            cycle 2238: reduction hangs, 2 flits expected at the outputs
+routing            cycle 2065, south2_tx: unexpected flit
+reduction          cycle 189, north1_tx: unexpected flit
+config             cycle 3805: join after flush hangs, 1 flit expected
+noc                cycle 9927, south3_tx: unexpected flit
+arbitration_links  cycle 5066, north7_tx: unexpected flit
+================== ===========================================================
+
+reset, reset_min, arbitration and counters pass with the fault.
+``make bench-lanes-fault`` builds the bench with the fault and passes only
+when the reduction run fails on an unexpected flit.
+
+Not done: no mutant was drawn in the word queue or in the LANES = 3 code of
+the reduction unit and the assembler, so their other faults are not known
+to be caught; no run builds LANES = 1 or 4; the virus does not run at
+LANES = 3, because its NoC stream brings half a partial a cycle, which meets
+its load bounds of LANES/4 only at LANES = 2.

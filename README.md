@@ -86,6 +86,17 @@ mutants checks passed on it at every level (runs/layout-10.rst). The
 survivors of release 2.2 stay open as weaknesses of the testbench
 (runs/mutants.rst).
 
+The row's blocks take LANES = 2, so the reduction unit's word queue, which
+only LANES = 1 and 3 build, ran in no test, and a fault in its reset passed
+every CI test at 60266ca. `make bench-lanes`, in CI from commit cae0960,
+runs the row testbench on a copy of the row whose blocks take LANES = 3:
+every run of the sign-off list but the virus. Its eleven runs pass, and
+seven of them fail with that fault (`make bench-lanes-fault`,
+runs/mutants.rst, The word queue at LANES = 3). No mutant has been drawn
+in the code that only LANES = 3 builds, no run builds LANES = 1 or 4, and
+the virus does not run at LANES = 3. `.ci/run` passed with an empty HOME in
+a fresh clone of cae0960 (3,050 s at 8 threads).
+
 Release 2.2 is commit 05b1b6e, release 2.1 6ae3493, release 2.0 d97e832 and
 release 1.0 79704d6: `git checkout` the commit and `make signoff THREADS=8
 SIGNOFF_FLAGS=--release` in an empty build folder rebuild it. Their figures
@@ -143,6 +154,7 @@ names with their versions. `build/` holds every result and is not committed.
 | `make bench` | runs the row testbench in Verilator, every run of the sign-off list |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make bench-extra` | the runs of the testbench outside the row's sign-off list, in Verilator |
+| `make bench-lanes` | the row testbench on a copy of the row whose blocks take LANES = 3, every run of the sign-off list but the virus, in Verilator |
 | `make credit-check`, `ingress-check` | a link receiver's credit rule under random limits; the chip NoC into the center on one channel at full rate |
 | `make area-report` | area and flops of every unit of the tile and the center, flops at their scan twin's area |
 | `make layout-tile-eco`, `layout-center-eco` | floorplan, grid, scan, placement, clock tree, routing and ECO of a block |
@@ -168,7 +180,7 @@ The sign-off command runs as `signoff run signoff/LEVEL.toml` for LEVEL tile,
 center and row. Every own check prints a verdict for each key and fails on a
 miss that signoff/pending does not list; each is seen to fail on a bad input
 (`make scan-shift-fault`, `make x-reset FAULT=1`, `make checks-faults`,
-`make equiv-fault`, `make bench-fault`, `make netlist-activity-fault`,
+`make equiv-fault`, `make bench-fault`, `make bench-lanes-fault`, `make netlist-activity-fault`,
 `make credit-check-fault`, `make ingress-check-fault`, `make power-budget-fault`,
 `make check-floorplan-fault`, `make flat-compare-fault`, `make delay-cells-fault`).
 The stage gate (flow/stage_gate.py) fails a routed stage on overflow that
